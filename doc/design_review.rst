@@ -1,0 +1,128 @@
+..
+   ============================================================================
+   design_review.rst
+   Review findings, fixes and their tests
+   ============================================================================
+
+========================
+FLUKE-CORR Design Review
+========================
+
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, and
+the following table gives each finding with its failing case, severity, fix
+and covering test. R1 to R10 are the findings of FLUKE-CORR Architecture
+Plan: Design Review Findings and S1 to S6 those of the second review. Spec
+and Interface refer to sections of the FLUKE-CORR Correlator Bank
+Specification and the FLUKE-CORR Interface Specification, and names in code
+type are runs of the top-level testbench.
+
+===  ==============================  ========  ============================  ============================
+ID   Failing case                    Severity  Fix                           Covered by
+===  ==============================  ========  ============================  ============================
+R1   First synthesis gives fewer     Serious   LANES is fixed at 4, the      First-synthesis cell count
+     cells at two lanes, so the                only value built (Spec 1).    at four lanes in runs/. Only
+     sizing rule picks two. The                                              LANES = 4 is built, so the
+     period then takes about 11,600                                          two-lane count is not
+     cycles against the limit of                                             measured. ``workload``
+     6,144, and lags 128 to 255                                              measures the period.
+     have no accumulator.
+R2   A 512 LSB return,               Serious   Samples lie in bits 14 to 3   ``weak_return``, a 300 LSB
+     sign-extended into 16 bits,               with bit 15 as guard bit      return in 400 LSB rms noise
+     leaves a peak of about 14 LSB             (Spec 3.2).                   over 32 periods, must give
+     after eight passes. Its power                                           the true lag and Doppler
+     truncates to 0, so the                                                  bin. The model checks the
+     detection reports lag 0 with                                            same case against floating
+     power 0.                                                                point.
+R3   The neighbors of pixel 1's      Serious   Neighbor reads of both        ``neighbors``, both pixels
+     peak are read after the lanes'            pixels follow inverse pass 3  at integration length 1,
+     gate has closed, so the                   of pixel 1, d = 7, with the   peaks at lags 0, 63, 64 and
+     detection reports stale                   lanes' gate open, and the     255, and the bank disabled
+     values.                                   accumulator macros are a      right after the last
+                                               shared store (Spec 5.3, 7).   integration.
+R4   The ring node drove the         Serious   Code bins cross as register   The sign-off crossing check,
+     core-clocked code macro, so a             writes through the            and ``code_reload`` with a
+     core edge during an address               handshake, and a loader on    full code load checked
+     change writes a bin into the              the core clock writes both    against the model.
+     wrong word.                               copies (Interface 6.3).
+R5   The lanes' gate is closed       Serious   Both gates are held open      Sign-off gate-level
+     during reset, so the gated                while the core reset is       simulation from random and
+     registers keep stale values               asserted, and the minimum     all-ones starts, the
+     and a stale valid stage gives             core reset covers the         four-state reset simulation,
+     a false detection at                      synchronizer and the gated    and ``resets`` at the
+     integration length 1.                     pipelines (Spec 7, 8.2).      minimum length from a random
+                                                                             start.
+R6   The core acknowledges a write   Serious   Level handshake, the core     ``resets``, with a core
+     and is reset before the ring              acts only on a request seen   reset started in each core
+     sees the acknowledge. After               low since its reset, an       cycle of an access, checks
+     the reset it still sees the               outstanding access fails      that each access is
+     request and performs the write            with status 10, and           performed once or fails.
+     again.                                    ``rst_n`` lasts at least 32   tb/unit/ring_tb.sv.
+                                               clk cycles (Interface 5.4,
+                                               8).
+R7   Code writes during the drain    Serious   CODE_DATA writes are taken    ``code_reload`` writes bins
+     after enable falls meet the               only while STATUS.idle is 1   right after disable, checks
+     multiply passes on the single             and are otherwise refused     the flag and the unchanged
+     port and corrupt bins without             with ERRORS.code_refused      results, then loads once
+     a flag.                                   (Interface 6.3, 7).           idle and checks the new
+                                                                             results.
+R8   ``rst_n`` falls just after an   Serious   ``smp_tready`` and            ``resets`` with
+     edge. The registered                      ``det_tvalid`` are forced     ``smp_tvalid`` high at the
+     ``smp_tready`` stays 1 to the             low by the raw ``rst_n``      reset edge checks that no
+     next edge, where a beat is                (Spec 8.1).                   beat is accepted in reset
+     taken into registers that are                                           and that the first beat
+     being reset.                                                            after it is taken.
+R9   A ring-only chain is about 200  Minor     One ring chain as long as     The scan target check in CI,
+     flip-flops shorter than the               the ring domain, and          and the scan shift
+     core chains, so a check that              nineteen core chains          simulation through every
+     all twenty are balanced fails.            balanced to within a few      chain.
+                                               flip-flops (Spec 9).
+R10  The accumulate add path is      Noted     Both are named as timing      Placed timing at SS and FF.
+     estimated at about 0.97 ns in             risks and the path budget is  ``bypass`` and
+     RVT, and the SRAM inputs need             derived (Spec 12.1).          tb/unit/acc_lane_tb.sv check
+     about 1,400 hold buffers at                                             the loop's forwarding.
+     FF.
+S1   The packer holds                Serious   The peak search keeps the     ``integ1`` with
+     ``det_tready`` low, and the               new peaks and the engine      ``det_tready`` held low
+     previous integration's                    waits before its next         across several integrations.
+     detections are still buffered             period. Capture then lowers
+     when the next integration's               ``smp_tready`` (Interface
+     last period ends, so the new              3).
+     ones would be dropped.
+S2   An asynchronously asserted      Serious   Both resets are synchronized  ``resets``, with a reset in
+     reset near an edge resets part            on assertion and release,     each cycle of a register
+     of the register file while a              and only ``smp_tready`` and   access, and
+     ring write is taken by the                ``det_tvalid`` follow the     tb/unit/ring_tb.sv.
+     rest, leaving a register half             raw ``rst_n`` (Spec 8.1).
+     written.
+S3   After a core reset in           Serious   The beat counts restart at    ``resets`` with a core reset
+     mid-period, capture takes the             0, and an early               in mid-period, and
+     rest of the source's period as            ``smp_tlast`` discards the    ``framing``.
+     a new period, and all later               partial period and sets
+     periods stay misaligned.                  ERRORS.tlast_early, so
+                                               alignment returns at the
+                                               next period (Interface 2.2).
+S4   Enable is cleared in the        Serious   The current period finishes,  ``integ256`` clears enable
+     middle of an integration, and             then the integration and the  in mid-integration, checks
+     the partial integration                   stored samples are discarded  that no detection follows
+     resumes or reports after the              and STATUS.idle rises. The    and that STATUS.idle rises,
+     next enable.                              next enable starts a new      then runs a new integration
+                                               integration at sequence       from sequence number 0.
+                                               number 0 (Interface 6.2).
+S5   One pixel runs two periods      Serious   The leading pixel's new       ``framing``, with one pixel
+     ahead and fills both its                  period is discarded with      sent two periods ahead.
+     halves. Holding ``smp_tready``            ERRORS.pixel_lead when the
+     low then blocks the other                 other pixel holds no
+     pixel's beats on the shared               complete period, and the
+     stream, and the bank                      stream waits only when a
+     deadlocks.                                period can start (Interface
+                                               2.3).
+S6   Two accumulators are equal.     Serious   Ties go to the lowest         ``ties``, with equal peaks
+     The reported peak depends on              Doppler bin and then the      in different lanes, lags and
+     the order of the lanes and on             lowest lag (Spec 3.6).        Doppler bins.
+     LANES, so the RTL and the
+     model disagree.
+===  ==============================  ========  ============================  ============================

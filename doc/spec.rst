@@ -1,0 +1,697 @@
+..
+   ============================================================================
+   spec.rst
+   Correlator bank specification
+   ============================================================================
+
+========================================
+FLUKE-CORR Correlator Bank Specification
+========================================
+
+
+1 Design
+========
+
+FLUKE-CORR is one correlator bank of the coherent lidar receiver and serves
+two pixels. For each 256-sample code period of each pixel it takes a forward
+FFT, multiplies the spectrum by the conjugated code spectrum at eight Doppler
+shifts, transforms each product back, accumulates the power of each lag over
+an integration of 1 to 256 periods and reports the peak of each pixel with
+its two neighboring lags. The bank is the flat ASAP7 macro ``fluke_corr``. It
+holds nine SRAM macros and about 50,000 placed cells and is timed at 1.0 GHz
+at SS (0.63 V, 100 C), with hold also closed at FF. A 257-bit feedthrough bus
+from the upstream banks crosses it with two register stages.
+
+The transform engine and the power lanes handle ``LANES`` = 4 complex points
+per cycle. One two-pixel code period must take at most 6,144 cycles on average
+in a sustained workload at full input rate. The parameter is fixed at 4 and no
+other value is built. Three lanes do not divide the four-point words, and two
+lanes would double the length of each pass, which by the budget of Section 4.3
+gives about 11,600 cycles a period.
+
+The names below are used by the constraints, the layout scripts and the
+sign-off limits.
+
+================  ==========================================================
+Item              Name
+================  ==========================================================
+Level             ``fluke_corr``, flat, no hardened partitions
+Core clock        ``core_clk`` on port ``clk``, 1.0 ns in mode ``func``,
+                  10 ns in mode ``shift``
+Ring clock        ``ring_clk`` on port ``ring_clk``, 10 ns, asynchronous to
+                  the core
+Resets            ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
+Modes             ``func``, and ``shift`` with ``scan_en`` = 1 and
+                  ``test_mode`` = 1
+================  ==========================================================
+
+The ports and the register map are given in the FLUKE-CORR Interface
+Specification.
+
+
+2 Data Flow
+===========
+
+Samples arrive as beats of four complex samples and are written into the
+sample store. Forward pass 0 reads them, passes 0 to 2 work in place in the
+working store, and pass 3 writes the spectrum in natural bin order into the
+spectrum store. For each Doppler bin a multiply pass reads the spectrum and
+the code store and writes the product into the working store, three inverse
+passes work in place, and the last inverse pass feeds the power and
+accumulate lanes without writing back. In the last period of an integration
+the peak search watches the accumulated values, reads the neighbors of each
+peak and hands two detections to the output stream.
+
+The bank contains the units in the following table, one module per file. The
+SRAMs, clock gates and synchronizers sit behind wrappers.
+
+================================  ===================  ========================================
+Instance                          Module               Function
+================================  ===================  ========================================
+``u_capture``                     ``fc_capture``       Beat framing per pixel, sample
+                                                       placement, sample store writes
+``u_engine``                      ``fc_engine``        Pass sequencer, address generators,
+                                                       transposers, radix-4 butterfly, scaling,
+                                                       four complex 16 x 16 multipliers,
+                                                       twiddle table, code select
+``u_lane0`` to ``u_lane3``        ``fc_lane``          Power and accumulate, one per engine
+                                                       lane, each with one accumulator
+                                                       macro
+``u_peak``                        ``fc_peak_search``   Running maximum, neighbor reads,
+                                                       two-entry detection buffer
+``u_ring``                        ``fc_ring_node``     Ring byte parsing and forwarding,
+                                                       request side of the register handshake
+``u_regs``                        ``fc_regfile``       Control and status registers, code
+                                                       loader
+``u_ft``                          ``fc_feedthrough``   Two register stages, no reset
+``u_core_rst``, ``u_ring_rst``    ``fc_reset_sync``    Reset synchronizers
+``u_eng_cg``, ``u_lane_cg``       ``fc_clock_gate``    Clock gates of the engine and the lanes
+================================  ===================  ========================================
+
+
+3 Number Formats
+================
+
+The rules of this section define the results bit for bit. The Python model
+follows them and the testbench compares all detections with it.
+
+3.1 Word Packing
+----------------
+
+A complex value is two 16-bit two's complement components packed as
+``{im[15:0], re[15:0]}``, with the real part in the low half. A 128-bit data
+word holds lanes 0 to 3, lane l in bits 32l+31 to 32l. A 256-bit code word
+holds slots 0 to 7 in the same way. In the formulas below ``>>`` is an
+arithmetic shift (floor) and ``sat16(x)`` clamps x to the range -32768 to
+32767.
+
+3.2 Sample Placement
+--------------------
+
+A beat on ``smp_tdata`` carries four samples, laid out as the following table
+gives for sample i = 0 to 3.
+
+=================  ==========================================
+Bits               Content
+=================  ==========================================
+24i+11 to 24i      I of sample i, 12-bit signed, real part
+24i+23 to 24i+12   Q of sample i, 12-bit signed, imaginary part
+=================  ==========================================
+
+Each component becomes ``v16 = sign_extend(v12) << 3``, so the sample lies in
+bits 14 to 3, bit 15 repeats the sign and bits 2 to 0 are zero. The guard bit
+keeps the butterfly from overflowing, and the three low bits keep a weak
+return above the power LSB after eight passes of 1/4. Beat b (0 to 63) of a
+pixel's period carries samples 4b to 4b+3, and sample n is stored in word
+n >> 2, lane n & 3.
+
+3.3 Transform Passes
+--------------------
+
+A 256-point transform is radix-4 decimation in frequency in four passes,
+s = 0 to 3. With the point index written in base-4 digits as
+n = 64 d3 + 16 d2 + 4 d1 + d0, pass s combines the four points that differ
+only in digit d(3-s). They lie S = 4^(3-s) apart and share p = n mod S. Input
+x_m is the point whose digit has the value m. A butterfly takes three
+steps in this order.
+
+1. The butterfly is computed at full precision (18 bits). The inverse form
+   swaps y1 and y3, where (-j)(a + jb) = b - ja and (+j)(a + jb) = -b + ja.
+
+   ::
+
+      y0 = x0 +   x1 + x2 +   x3
+      y1 = x0 - j x1 - x2 + j x3
+      y2 = x0 -   x1 + x2 -   x3
+      y3 = x0 + j x1 - x2 - j x3
+
+2. Each component is scaled by 1/4 with round half up and saturation,
+   ``z = sat16((y + 2) >> 2)``.
+
+3. Output q is multiplied by the twiddle W(e) with e = q p 4^s, so
+   0 <= e <= 189. When e = 0 the value passes unchanged, because W^0 is exact
+   unity and no multiply is made. Otherwise the two exact products of each
+   component are summed to 33 bits and rounded once.
+
+   ::
+
+      re = sat16((zr wr - zi wi + 16384) >> 15)
+      im = sat16((zr wi + zi wr + 16384) >> 15)
+
+Output q is written back to the point whose digit d(3-s) equals q. The
+twiddle table holds Q1.15 values, where ``clamp`` limits to -32768 to 32767.
+
+::
+
+   wr = clamp(floor( 32768 cos(2 pi e / 256) + 0.5))
+   wi = clamp(floor(-32768 sin(2 pi e / 256) + 0.5))    forward
+   wi = clamp(floor( 32768 sin(2 pi e / 256) + 0.5))    inverse
+
+Note that the inverse W(64) is therefore (0, 32767) and not exactly j.
+
+After pass 3, position n = (d3 d2 d1 d0) holds bin or lag
+k = 64 d0 + 16 d1 + 4 d2 + d3. The forward transform reads the samples in
+natural order, and its last pass writes the spectrum store in natural order,
+bin k in word k >> 2, lane k & 3. The inverse transform reads the product in
+natural order. Each transform scales by 1/256 in total.
+
+3.4 Spectral Multiply and Doppler Shift
+---------------------------------------
+
+Software loads the code spectrum C[b], b = 0 to 255, in Q1.15 through the
+register ring. Doppler bin d = 0 to 7 shifts the code spectrum by d - 4 bins,
+and the multiply pass forms, without scaling,
+
+::
+
+   P_d[k] = X[k] conj(C[(k - d + 4) mod 256])
+   re = sat16((xr cr + xi ci + 16384) >> 15)
+   im = sat16((xi cr - xr ci + 16384) >> 15)
+
+Code word w holds bins 4w to 4w+7 (mod 256) in slots 0 to 7, so each bin is
+stored twice, in word b >> 2 at slot b & 3 and in word ((b >> 2) - 1) mod 64
+at slot (b & 3) + 4. For spectrum word w (bins 4w to 4w+3) the four code bins
+start at b = 4w + 4 - d and are read from code word floor(b / 4) mod 64,
+slots (b mod 4) to (b mod 4) + 3, so one read serves all four lanes.
+
+3.5 Power and Accumulation
+--------------------------
+
+Each output of inverse pass 3 gives the power
+
+::
+
+   pw = (re^2 + im^2) >> 8
+
+which is bits 31 to 8 of the unsigned sum, 24 bits wide and at most 2^23. The
+accumulator acc[pixel][d][lag] is 32-bit unsigned. In the first period of an
+integration acc = pw, and in each later period acc = min(acc + pw, 2^32 - 1).
+An integration is INTEG + 1 consecutive periods. The first starts with the
+first period after enable rises, and each further one with the period after
+the last period of the one before. Legal traffic cannot saturate, since 256
+periods of at most 2^23 sum to at most 2^31, but the saturation is built and
+tested in the accumulate lane's unit testbench.
+
+3.6 Peak Search
+---------------
+
+Over the last period of an integration the peak search keeps, for each
+pixel, the largest acc over all Doppler bins and lags. Between equal values
+the lowest Doppler bin wins and then the lowest lag, whatever the order in
+which the lanes deliver them. The neighbors are acc at (lag - 1) mod 256 and
+(lag + 1) mod 256 of the same pixel and Doppler bin, so lag 0 has lag 255
+below it and lag 255 has lag 0 above it.
+
+3.7 Detection Word
+------------------
+
+Each detection is one 128-bit word on ``det_tdata``, laid out as the
+following table gives.
+
+==========  ================================================
+Bits        Field
+==========  ================================================
+31:0        Peak power (acc)
+63:32       acc at (lag - 1) mod 256
+95:64       acc at (lag + 1) mod 256
+103:96      Lag
+106:104     Doppler bin d (shift d - 4)
+107         Pixel
+111:108     Zero
+127:112     Integration sequence number
+==========  ================================================
+
+The sequence number is 0 for the first integration after enable rises and
+counts up by one per integration, modulo 65536. An integration gives two
+detections, pixel 0 first.
+
+
+4 Schedule and Throughput
+=========================
+
+4.1 Period Start
+----------------
+
+A period starts when all of the following hold:
+
+- Each pixel holds a complete stored period, and the oldest of each is taken.
+- Enable is 1 and no stop is pending.
+- The previous period has drained.
+- The peak search holds no detections that wait for the output buffer.
+
+The output buffer holds two detections. When the last period of an
+integration ends while the buffer is not empty, the peak search keeps the new
+peaks and the next period waits until the buffer has taken them.
+
+4.2 Pass Order
+--------------
+
+A period runs forward passes 0 to 3 with the pixels alternating (8 passes),
+then for d = 0 to 7 the passes mult P0, mult P1, inv0 P0, inv0 P1, and so on
+to inv3 P0, inv3 P1. A pass issues 64 reads, one word a cycle, plus any
+bubbles, and writes in place. Because the pixels alternate pass by pass, the
+last write of a pass has 64 cycles to land before the same pixel's next pass
+reads it, so the engine pipeline from read issue to write must be shorter
+than 64 cycles.
+
+During inverse pass 3 of (pixel, d), lane j receives lag 64j + c in cycle c,
+for c = 0 to 63 in ascending order with no gap, and the four lanes move in
+step. Pass 3 combines the four points of one word, so word w of the working
+store, read when c is w with its three base-4 digits reversed, gives lags c,
+64 + c, 128 + c and 192 + c. A gap between two last inverse passes must be
+zero or at least two cycles, because a one-cycle gap puts the next
+read of a lane in the cycle of its last write (Section 6).
+
+4.3 Cycle Budget
+----------------
+
+The cycles of one two-pixel period add up as the following table gives.
+
+========================================================  ============
+Item                                                      Cycles
+========================================================  ============
+Forward passes, 2 pixels x 4 passes x 64                  512
+Doppler passes, 8 bins x 2 pixels x 5 passes x 64         5,120
+Spectrum store turnaround after the last forward pass     about 20
+Capture writes that take the sample store from forward    at most 128
+pass 0
+Drain, neighbor reads and start of the next period        about 30
+Total                                                     about 5,810
+========================================================  ============
+
+The total leaves about 330 cycles (5%) against the limit of Section 1. The
+turnaround is the engine pipeline depth, because the multiply passes read the
+single-port spectrum store only after the last forward writes have landed.
+Capture writes at most 128 words a period, and only those that fall in
+forward pass 0 cost a cycle.
+
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The nine macros are the kit's ``fake*`` views, which have a typical timing
+view only, so all figures that rest on them are estimates. Their use is
+given in the following table.
+
+================================  ==================  ============  =====  ============================
+Instance                          Macro               Size (um)     Ports  Content
+================================  ==================  ============  =====  ============================
+``u_smp_mem``                     fakeram_256x128     16.72 x 84.0  1RW    Samples, 2 halves x 2 pixels
+                                                                           x 64 words
+``u_spec_mem``                    fakeram_256x128     16.72 x 84.0  1RW    Spectra, 2 pixels x 64 words
+``u_ws_mem0``, ``u_ws_mem1``      fakeregfile_128x64  8.36 x 33.6   1R1W   Working store, side by side
+                                                                           as one 128-bit word, 2
+                                                                           pixels x 64 words
+``u_code_mem``                    fakeram7_64x256     33.25 x 46.8  1RW    Code spectrum twice
+``u_acc_mem0`` to ``u_acc_mem3``  fakeram_256x128     16.72 x 84.0  1RW    Accumulators of lane j, 2
+                                                                           pixels x 8 Doppler bins x 64
+                                                                           lags
+================================  ==================  ============  =====  ============================
+
+The kit's behavioral models of fakeregfile_128x64 and fakeram7_64x256 do not
+match their LEF pins, so the project has its own models of both. In the
+working store a read of the address written in the same cycle returns the old
+data. The single-port macros give read data in the cycle after a read and
+hold no valid data after a cycle without one.
+
+5.2 Address Layout
+------------------
+
+The stores are addressed as the following table gives, where c is the lag
+index within a lane (lag = 64j + c).
+
+================  ================================  ================================
+Store             Address                           Word content
+================  ================================  ================================
+Sample            half x 128 + pixel x 64 + w       Samples 4w to 4w+3
+Spectrum          one 64-word vector per pixel      Bins 4w to 4w+3
+Working           pixel x 64 + w, u_ws_mem0         Points 4w to 4w+3
+                  holds bits 63:0 and u_ws_mem1
+                  bits 127:64
+Code              w                                 Bins 4w to 4w+7, mod 256
+Accumulator j     pixel x 128 + d x 16 + (c >> 2)   Four accumulators, field c & 3
+                                                    in bits 32f+31 to 32f
+================  ================================  ================================
+
+5.3 Port Sharing
+----------------
+
+Each single-port store has one user at a time, by the following rules. The
+outcome wherever two requests meet is given in the FLUKE-CORR Interface
+Specification, Section 7.
+
+- The sample store is written by capture and read by forward pass 0. A
+  capture write takes the port, and the pass repeats its read in the next
+  cycle.
+- The spectrum store is written by the last forward pass and read by the
+  multiply passes, which start only after those writes have landed.
+- The code store is read by the engine while STATUS.idle is 0 and written by
+  the code loader only while STATUS.idle is 1. The port is switched by the
+  idle bit.
+- Each accumulator macro is read and written by its lane. The peak
+  search's neighbor reads fall after inverse pass 3 of pixel 1, d = 7, when
+  no lane uses the macros, and the next period does not start before they
+  end.
+
+
+6 Accumulate Loop
+=================
+
+Each lane adds 24-bit powers into 32-bit accumulators held four to a word.
+The four lags of one word arrive in four consecutive cycles, so the word is
+read once, updated four times in one add stage and written once. The loop is
+fixed at five cycles from read issue to write-back. The table below follows
+word m of a lane, whose first field reaches the add stage in cycle t.
+
+=======  ======================  =============================================
+Cycle    Accumulator port        Add stage
+=======  ======================  =============================================
+t-1      Read word m             Field 3 of word m-1
+t        Write word m-1          Field 0 of word m: old word from the SRAM, or
+                                 zero in the first period of an integration
+t+1      Idle                    Field 1: old word from the add stage's word
+                                 register (distance 1)
+t+2      Idle                    Field 2: from the word register (distance 2)
+t+3      Read word m+1           Field 3: from the word register (distance 3)
+t+4      Write word m            Field 0 of word m+1
+=======  ======================  =============================================
+
+In the add stage one cycle holds the forwarding select, the field select, the
+32-bit saturating add and the merge of the field into the word register. Reads
+fall in cycles t-1 + 4k and writes in t + 4k, so a read and a write do not
+meet on the single port. A distance is counted in values from the producer to
+the consumer of a word, so field f takes the results of fields 0 to f-1 at
+distances f to 1, all from the word register. Forwarding is present at
+distances 1, 2 and 3 and absent at 4 and beyond. The select depends on the
+position of the value in its word (c & 3) and not on an address compare. A
+value at distance 4 or more from its producer belongs to another word in legal
+traffic and reads the SRAM. If the same word came back in the next group, its
+read would fall one cycle before the write of the previous group and would
+return the word without that group's updates. The lane does not stall.
+
+The accumulate lane's unit testbench proves each forwarding distance present
+or absent by value and by the absence of stalls, as in Functional and Timing
+Validation of Partially Bypassed Processor Pipelines, section "Fault models
+for partial bypassing". It also drives the saturation, which legal traffic
+cannot reach.
+
+
+7 Clocks and Clock Gates
+========================
+
+The core clock enters at ``clk`` on the north edge. It drives the ungated
+registers directly, the engine datapath through the gate ``u_eng_cg``
+(``eng_clk``) and the power and accumulate lanes through ``u_lane_cg``
+(``lane_clk``). Each gate is an integrated clock gate whose test enable is
+``scan_en``, and its enable is a register on the ungated clock. The gates are
+open as the following table gives.
+
+==============  =============================================================
+Gate            Open
+==============  =============================================================
+``u_eng_cg``    While a pass or its drain is in progress
+``u_lane_cg``   From the first value of a last inverse pass to the end of
+                the lanes' pipeline, and during the neighbor reads
+Both            While the synchronized core reset is asserted, and while
+                ``scan_en`` is 1
+==============  =============================================================
+
+The ring clock enters at ``ring_clk`` on the north edge and has no gates.
+Three signals cross between the domains, each through a two-flop
+synchronizer: the access request (ring to core), the acknowledge (core to
+ring) and the synchronized core reset (core to ring). The address, write
+flag, write data, read data and status of an access need none, because the
+sending side holds them stable while its level is asserted.
+
+
+8 Resets
+========
+
+8.1 Reset Scheme
+----------------
+
+Each reset is synchronized in its domain by two flip-flops on both
+assertion and release. All functional flip-flops take the synchronized
+reset synchronously or have none, because the kit's scan flip-flops have no
+asynchronous reset. Datapath registers without reset are qualified by a
+valid bit that has one. The raw ``rst_n`` also forces ``smp_tready`` and
+``det_tvalid`` low through logic, so no beat is accepted and no detection
+offered from the moment it falls. With ``test_mode`` = 1 the synchronizers
+are bypassed and each reset follows its pin.
+
+8.2 Minimum Lengths
+-------------------
+
+``rst_n`` must stay low for at least 32 clk cycles. The ring node has to see
+the core reset through a two-flop synchronizer to fail an outstanding
+access, and three ring cycles (30 clk cycles) make that certain. The core's
+synchronizer adds two cycles. The gated pipelines clear well within this
+time, because both gates are open for the whole reset and the control
+flip-flops reset at the first edge.
+
+``ring_rst_n`` must stay low for at least 4 ring_clk cycles, two for its
+synchronizer, one for the node's registers to take their reset values and one
+for the unknown phase of the assertion.
+
+8.3 Reset of One Domain
+-----------------------
+
+A reset of one domain alone has the effects given in the following table.
+The ports' behavior on either side of a reset is in the FLUKE-CORR Interface
+Specification, Section 8.
+
+====================  ========================================================
+Reset                 Effect
+====================  ========================================================
+``rst_n`` alone       All core registers return to their reset values, so
+                      CTRL.enable is 0 and STATUS.idle is 1. Stored samples,
+                      the integration and detections not yet transferred are
+                      lost. The code store keeps its contents, and the
+                      feedthrough keeps running. The ring node answers every
+                      request with status 10 and fails an outstanding access
+                      with status 10.
+``ring_rst_n`` alone  The ring node returns to its idle state and drops any
+                      packet that passes through it. The core keeps running
+                      with its registers. An access already requested may be
+                      performed with its response lost.
+====================  ========================================================
+
+
+9 Scan
+======
+
+The design has full scan in 20 chains, stitched by location after the first
+global placement. The ring domain's flip-flops (about 100 to 150) form one
+chain on ``scan_in[19]`` and ``scan_out[19]``. The core's (about 6,000) form
+the other nineteen, balanced to within a few flip-flops. Each chain stays in
+one clock domain. The reset synchronizers' flip-flops are kept out of the
+chains, and no chain ends on a synchronizer's first stage.
+
+In mode ``shift`` both clocks run at 10 ns, ``scan_en`` = 1 opens both clock
+gates and ``test_mode`` = 1 bypasses the reset synchronizers. The kit's scan
+flip-flop has only an inverted output, so every stage of a chain inverts the
+shifted data. The scan ports are declared in the RTL with the outputs tied
+low.
+
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The die is a rectangle of 1.6 to 1 with the long side east to west, at 53%
+utilization of the core by cells and macros. The outline is fixed from the
+measured area at RTL freeze. Until then it is derived from the estimates in
+the following table, and the macro figures come from the LEF.
+
+=================================================  ================
+Item                                               Area (um2)
+=================================================  ================
+Six fakeram_256x128, 16.72 x 84.0                  8,426.9
+One fakeram7_64x256, 33.25 x 46.8                  1,556.1
+Two fakeregfile_128x64, 8.36 x 33.6                561.8
+Standard cells, about 50,000 (estimate)            about 6,300
+Total                                              about 16,845
+Core at 53%                                        about 31,780
+=================================================  ================
+
+At 1.6 to 1 the core is about 225 x 141 um (estimate). The south macro row
+is 84 um tall, which leaves a north band of about 55 um, enough for the
+46.8 um code store with its halos. The macros of the south row take 117 um
+of the core's width.
+
+10.2 Macro Placement
+--------------------
+
+The arrangement below is not to scale.
+
+::
+
+    N  ring, clocks, resets                                     N  detections
+    +----+-----------+--------+-------------------------------+----------+----+
+    | FT |  capture, |  code  |      engine, lane slices      |   peak   | FT |
+    | 1  | ring node,| store  |      0 to 3, west to east     |  search  | 2  |
+    |    | registers | pins E |                               |          |    |
+    |    +-----+----+-----+----+-----+-----+-----+-----+-----+-----+-----+    |
+    |    | smp |    | spec|    |  ws | acc0|lanes| acc1| acc2|lanes| acc3|    |
+    |    | pins| ch | pins| ch | 0, 1| pins| 0, 1| pins| pins| 2, 3| pins|    |
+    |    |  E  |    |  W  |    | pins|  E  |     |  W  |  E  |     |  W  |    |
+    |    |     |    |     |    |  W  |     |     |     |     |     |     |    |
+    +----+-----+----+-----+----+-----+-----+-----+-----+-----+-----+-----+----+
+                                   S  scan ports
+
+The 256 x 128 macros and the working store stand in one row flush with the
+south core edge, because they are 84 um tall and the north band is kept for
+the engine. Each macro faces its pins, which the LEF puts on one side, to the
+logic that uses it. The accumulator macros stand in facing pairs around a 14
+um channel that holds two lanes, so each lane is next to its macro. The
+working store stands between the spectrum store and the lanes, under the
+engine. The code store is in the north band with its pins toward the
+multipliers. Macros are placed in R0 or MY only, on the placement grid, with
+halos of at least 2 um. The layout scripts find the macros by instance name.
+
+10.3 Feedthrough
+----------------
+
+The feedthrough pins are on M6 at the west and east edges, within the height
+of the south macro row, and the bus runs straight across on M6 over the
+macros, which block only M1 to M4. Its 257 wires take 16.4 um of the row's
+84 um at the M6 pitch of 64 nm. The first register stage stands in a column
+at the west edge and the second in a column at the east edge, so both port
+paths are short and the path between the stages has a full cycle. Repeaters,
+where needed, stand in the channels between the macros.
+
+10.4 Bit Slices
+---------------
+
+The pipeline registers of the engine and the lanes are placed by script in
+bit slices, one slice per lane, ordered by bit from west to east, and the
+logic is placed around them. On the routed database no scripted register may
+lie outside its slice.
+
+
+11 Power Grid
+=============
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid is built as the
+following table gives, and the block's supply pins (VDD, VSS) are its M9
+straps.
+
+==========  ===============================================================
+Layer       Use
+==========  ===============================================================
+M1, M2      Standard cell rails
+M5          Vertical straps, which also cross each macro to meet its M4
+            supply pins
+M8, M9      Straps, power only
+==========  ===============================================================
+
+Static IR drop at the typical corner must stay within 3% on each rail, which
+is 21 mV at 0.7 V, measured from the M9 pins. For the analysis each 256 x 128
+macro draws 3 mW, the 64 x 256 macro 4 mW and each 128 x 64 macro 2 mW,
+26 mW in all. These powers are estimates, because the macro views are
+typical-only stand-ins. The cells' power comes from the activity of the
+sustained workload.
+
+
+12 Timing Budgets
+=================
+
+12.1 Core Paths
+---------------
+
+A register path on the core clock has 970 ps, the period less 30 ps of setup
+uncertainty. Hold is closed at SS and FF with 8 ps of uncertainty. SLVT cells
+may make up at most 32% of all cells.
+
+The accumulate add path of Section 6 is the tightest in the design. Its
+budget is derived in the following table.
+
+=====================================================  ============
+Item                                                   ps
+=====================================================  ============
+Period less setup uncertainty                          970
+SRAM clock to output (typical view, estimate)          218
+Setup of the word register (RVT, SS)                   about 25
+Left for the forwarding select, field select,          about 727
+32-bit saturating add, merge and wires
+=====================================================  ============
+
+The whole path was estimated at about 970 ps in RVT, which leaves no margin,
+so it needs a fast adder structure and low-threshold cells. Each SRAM input
+needs 50 ps of hold in the typical view, about one buffer at FF for each of
+the 1,380 data and control inputs, and the 50,000-cell estimate includes them.
+
+The feedthrough path between its two stages has the full 970 ps for about
+220 um of M6.
+
+12.2 Ports
+----------
+
+The external delays of the ports (FLUKE-CORR Interface Specification,
+Section 1) leave the share inside the block given in the following table,
+from the clock edge at the port to the register, or from the register to the
+port. Clock latency to a port register adds to an input's share and comes out
+of an output's share, so the port registers stand next to their pins and take
+a latency near the tree's mean.
+
+=============================  ==============  ==============
+Ports                          External (ps)   Inside (ps)
+=============================  ==============  ==============
+``smp_*`` in, ``smp_tready``   400             570
+``ft_in``, ``ft_out``          450             520
+``det_*`` out, ``det_tready``  550             420
+Ring ports                     4,000           5,970
+Scan ports (shift)             4,000           5,970
+=============================  ==============  ==============
+
+With a clock latency of about 150 ps and a clock-to-output of about 90 ps at
+SS, a detection output keeps about 180 ps for its wire to the north edge.
+The detection ports are therefore registered at the north edge, and
+``det_tready`` drives little more than the load enable of the output buffer.
+
+12.3 Crossings and Resets
+-------------------------
+
+The paths between the clock domains and the paths from the raw reset pins are
+held to a maximum delay of 1.0 ns without clock latency, so that the held
+data of an access settles before its synchronized level arrives. Their hold
+is not checked, because the data of a crossing is held stable for at least
+two cycles of the receiving clock before it is used.
+
+
+13 Verification
+===============
+
+This specification and the bit-exact Python model come before the RTL. The
+model writes the stimulus and the expected detections into ``tests/cases/``,
+and the self-checking top-level testbench, written from this specification by
+someone other than the RTL's author, reads them. Its sustained workload
+measures the mean cycles per two-pixel period against the limit of Section 1
+and gives the activity for the power analysis. Its other runs and the unit
+testbenches cover the findings of the FLUKE-CORR Design Review, which names
+the run for each.
