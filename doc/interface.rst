@@ -205,7 +205,7 @@ is performed or refused as it would have been. A byte that arrives after the
 header has left is dropped without a report.
 
 While the core is in reset, a request for this node is answered at once,
-with its header one ring cycle after its last byte and status 10.
+with its header two ring cycles after its last byte and status 10.
 
 5.4 Core Access
 ---------------
@@ -231,8 +231,8 @@ Step  Action                                      Delay
                                                   misses
 4     The node sees the acknowledge, drops the    2 or 3 ring cycles
       request and starts the response.
-5     The response header leaves the node.        5 ring cycles after the
-                                                  reference, 6 for a late
+5     The response header leaves the node.        6 ring cycles after the
+                                                  reference, 7 for a late
                                                   CODE_DATA write
 6     The other six response bytes leave in the   6 ring cycles
       following cycles.
