@@ -1,2 +1,3 @@
 rtl/models/fakeregfile_128x64.sv
 rtl/models/fakeram7_64x256.sv
+rtl/models/fakeram_256x128.sv

@@ -1,0 +1,67 @@
+#===============================================================================
+# Makefile  Build, test and sign-off of fluke_corr
+#===============================================================================
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CONFIG  := signoff/fluke_corr.toml
+SIGNOFF := signoff run $(CONFIG)
+JOBS    ?= 8
+
+include flow/flow.mk
+
+.PHONY: all test ci cases model unit bench mutants early targets eqcheck \
+        signoff own-checks views clean
+
+all: test
+
+#-------------------------------------------------------------------------------
+# Model and cases
+#-------------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed cases must equal a fresh run of their generator.
+model:
+	rm -rf build/model/cases
+	$(PYTHON) model/gen_cases.py --output build/model/cases
+	diff -r tests/cases build/model/cases
+	$(PYTHON) model/check_weak_return.py
+	$(PYTHON) model/bypass_faults.py
+
+#-------------------------------------------------------------------------------
+# Unit testbenches
+#-------------------------------------------------------------------------------
+unit:
+	$(MAKE) --no-print-directory -f tb/unit/acc_lane.mk
+	$(MAKE) --no-print-directory -f tb/unit/ring.mk
+	$(MAKE) --no-print-directory -f tb/unit/engine.mk
+
+#-------------------------------------------------------------------------------
+# Sign-off groups run while working
+#-------------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+early: place
+	$(SIGNOFF) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb.def --out build/signoff/early
+
+targets: place
+	$(PYTHON) scripts/check_targets.py --def $(FLOW_RESULTS)/3_place.odb.def \
+	  --config flow/config.mk
+
+#-------------------------------------------------------------------------------
+# Continuous integration: sources, bench, flow through global placement
+#-------------------------------------------------------------------------------
+test ci: model unit bench place early targets eqcheck
+
+#-------------------------------------------------------------------------------
+# Full sign-off from a clean checkout
+#-------------------------------------------------------------------------------
+signoff: finish
+	$(SIGNOFF) -j $(JOBS)
+
+clean:
+	rm -rf build/*
