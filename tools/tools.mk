@@ -1,0 +1,23 @@
+#===============================================================================
+# tools.mk  Tool commands for synthesis and layout
+#===============================================================================
+# Included by flow/flow.mk, which sets SYNTH_DIR, FLOW_SDC, RTL_FILES and
+# FLOW_THREADS before this file is read.
+
+#-------------------------------------------------------------------------------
+# Synthesis: gatesyn, slow corner
+#-------------------------------------------------------------------------------
+SYNTH_NETLIST := $(SYNTH_DIR)/fluke_corr.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(FLOW_SDC) $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+
+#-------------------------------------------------------------------------------
+# Layout: laypnr runs every stage of the flow in place of openroad
+#-------------------------------------------------------------------------------
+LAYOUT_EXE   := /usr/local/bin/laypnr
+LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE)
