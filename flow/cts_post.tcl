@@ -1,0 +1,54 @@
+#===============================================================================
+# cts_post.tcl  SRAM clocks onto the tree, constraints again, repair
+#===============================================================================
+
+set block [ord::get_db_block]
+
+#-------------------------------------------------------------------------------
+# SRAM clock pins
+#-------------------------------------------------------------------------------
+# Each pin joins the leaf net of the nearest register that shared its clock
+# net before the tree. A clock with no register left (none here) keeps its
+# root net.
+foreach entry $::sram_clocks {
+    lassign $entry name pin root registers
+    set inst  [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set best     ""
+    set distance inf
+    foreach register $registers {
+        set sink [$block findInst $register]
+        if {$sink eq "NULL"} continue
+        lassign [[$sink findITerm CLK] getAvgXY] found sink_x sink_y
+        set length [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$length < $distance} {
+            set distance $length
+            set best $sink
+        }
+    }
+    if {$best eq ""} {
+        $iterm connect [$block findNet $root]
+    } else {
+        $iterm connect [[$best findITerm CLK] getNet]
+    }
+}
+
+#-------------------------------------------------------------------------------
+# Constraints after the tree
+#-------------------------------------------------------------------------------
+# Port budgets now count from the mean arrival at the registers, which only
+# the built tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+#-------------------------------------------------------------------------------
+# Repair
+#-------------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
