@@ -201,7 +201,12 @@ module fc_ring_node (
   // The data register carries the write data out and the read data back
   always_ff @(posedge ring_clk) begin
     if (own_byte && rx_pos >= POS_DATA) begin
-      reg_wdata[8*(rx_pos-POS_DATA) +: 8] <= ring_in_data;
+      case (rx_pos)
+        3'd3:    reg_wdata[7:0]   <= ring_in_data;
+        3'd4:    reg_wdata[15:8]  <= ring_in_data;
+        3'd5:    reg_wdata[23:16] <= ring_in_data;
+        default: reg_wdata[31:24] <= ring_in_data;
+      endcase
     end else if (access_done && !reg_write) begin
       reg_wdata <= reg_rdata;
     end else if (access_failed && !reg_write) begin
