@@ -1,0 +1,75 @@
+#===============================================================================
+# checks_sim.mk  Scan shift and four-state reset simulations
+#===============================================================================
+include tools/sim.mk
+
+FLOW_HOME      ?= /opt/orfs/flow
+CHECKS_SIM_DIR := build/checks_sim
+SIM_RESULTS    ?= build/flow/results/asap7/fluke_corr/base
+SIM_LOGS       ?= build/flow/logs/asap7/fluke_corr/base
+SIM_NETLIST    ?= $(SIM_RESULTS)/6_final.v
+SIM_RTL        ?= $(shell python3 -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_SRAMS      := $(wildcard rtl/models/*.sv)
+
+.PHONY: scan-shift xreset xreset-rtl xreset-netlist
+
+#-------------------------------------------------------------------------------
+# Cell models
+#-------------------------------------------------------------------------------
+# The kit has Verilog for its RVT cells only. The LVT and SLVT cells behave
+# the same, so run-time copies of the models are made under their names.
+CELL_DIR    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELLS_RVT   := $(wildcard $(CELL_DIR)/asap7sc7p5t_*.v)
+CELLS_SEQ   := $(filter %_SEQ_RVT_TT_220101.v,$(CELLS_RVT))
+CELLS_OTHER := $(foreach vt,L SL,\
+	$(patsubst $(CELL_DIR)/%.v,$(CHECKS_SIM_DIR)/cells/%_$(vt).v,$(CELLS_RVT)))
+CELLS       := $(CELLS_RVT) $(CELLS_OTHER)
+
+$(CHECKS_SIM_DIR)/cells/%_L.v: $(CELL_DIR)/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS_SIM_DIR)/cells/%_SL.v: $(CELL_DIR)/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+#-------------------------------------------------------------------------------
+# Scan shift on the routed netlist
+#-------------------------------------------------------------------------------
+# The stitched length of every chain is read from the placement log and
+# compared with the length that the shift measures.
+SCAN_STITCH_LOG ?= $(SIM_LOGS)/3_3_place_gp.log
+SCAN_RUN_LOG    := $(CHECKS_SIM_DIR)/scan_shift/scan_shift.log
+SCAN_LENGTHS     = $$(sed -n 's/^Scan chain \([0-9]*\): \([0-9]*\) registers$$/+stitched\1=\2/p' \
+	$(SCAN_STITCH_LOG))
+
+scan-shift: $(SIM_NETLIST) $(SCAN_STITCH_LOG) $(CELLS_OTHER)
+	mkdir -p $(dir $(SCAN_RUN_LOG))
+	$(SIMULATE_GATES) --top scan_shift_tb $(SIM_NETLIST) $(SIM_SRAMS) $(CELLS) \
+	  scripts/scan_shift/scan_shift_tb.sv $(SCAN_LENGTHS) > $(SCAN_RUN_LOG) 2>&1 \
+	  || { grep -E '^CHAIN|FAIL' $(SCAN_RUN_LOG) || tail -20 $(SCAN_RUN_LOG); exit 1; }
+	grep -E '^(CHAIN|PASS)' $(SCAN_RUN_LOG)
+
+#-------------------------------------------------------------------------------
+# Four-state reset on the RTL and the routed netlist
+#-------------------------------------------------------------------------------
+# The RTL instantiates the kit's clock gate, so its cell model comes along.
+XRESET_RTL_LOG     := $(CHECKS_SIM_DIR)/xreset/rtl.log
+XRESET_NETLIST_LOG := $(CHECKS_SIM_DIR)/xreset/netlist.log
+
+xreset: xreset-rtl xreset-netlist
+
+xreset-rtl:
+	mkdir -p $(dir $(XRESET_RTL_LOG))
+	$(SIMULATE) --top xreset_tb $(SIM_RTL) $(SIM_SRAMS) $(CELLS_SEQ) \
+	  scripts/xreset/xreset_tb.sv +design=rtl > $(XRESET_RTL_LOG) 2>&1 \
+	  || { grep FAIL $(XRESET_RTL_LOG) || tail -20 $(XRESET_RTL_LOG); exit 1; }
+	grep -E '^(READ|SUMMARY|PASS)' $(XRESET_RTL_LOG)
+
+xreset-netlist: $(SIM_NETLIST) $(CELLS_OTHER)
+	mkdir -p $(dir $(XRESET_NETLIST_LOG))
+	$(SIMULATE_GATES) --top xreset_tb $(SIM_NETLIST) $(SIM_SRAMS) $(CELLS) \
+	  scripts/xreset/xreset_tb.sv +design=netlist > $(XRESET_NETLIST_LOG) 2>&1 \
+	  || { grep FAIL $(XRESET_NETLIST_LOG) || tail -20 $(XRESET_NETLIST_LOG); exit 1; }
+	grep -E '^(READ|SUMMARY|PASS)' $(XRESET_NETLIST_LOG)
