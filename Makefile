@@ -7,7 +7,11 @@ CONFIG  := signoff/fluke_corr.toml
 SIGNOFF := signoff run $(CONFIG)
 JOBS    ?= 8
 
+comma := ,
+
 include flow/flow.mk
+include tools/eqcheck.mk
+include scripts/checks_sim.mk
 
 .PHONY: all test ci cases model unit bench mutants early targets eqcheck \
         signoff own-checks views clean

@@ -76,3 +76,82 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the 20 chains stitched after the floorplan"
+
+#-------------------------------------------------------------------------------
+# Ports that the specification leaves to the implementation
+#-------------------------------------------------------------------------------
+# The chain ends keep the sample budget in functional mode, so that the
+# first and last register of every chain stay timed there too.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "smp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "ft_in*"
+modes    = ["shift"]
+input_ns = [0.0, 0.450]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "ft_out*"
+modes     = ["shift"]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "det_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Clocks, resets and test controls: drive only
+[[timing.port]]
+name    = "*clk"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "*rst_n"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
