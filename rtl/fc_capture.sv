@@ -57,6 +57,7 @@ module fc_capture (
   // Both pixels are decoded from their own state in parallel, and smp_tid
   // only picks the result, because it arrives late in the cycle.
   logic            accept;
+  logic            open_beat;
   logic [1:0]      hit;
   logic [1:0][1:0] free_half;
   logic [1:0]      first_beat;
@@ -69,7 +70,7 @@ module fc_capture (
   logic [1:0]      early;
   logic [1:0]      missing;
 
-  assign accept = smp_tvalid && smp_tready;
+  assign accept = smp_tvalid && open_beat;
   assign hit[0] = accept && !smp_tid;
   assign hit[1] = accept && smp_tid;
 
@@ -176,13 +177,16 @@ module fc_capture (
   end
 
   // A disabled bank discards the period, so it never needs room. The raw
-  // reset pin blocks the handshake from the edge at which it falls, before
-  // the synchronized reset reaches the registers.
+  // reset pin blocks the handshake at the port from the edge at which it
+  // falls. It stays out of the registers, which may take a beat that the
+  // source never handed over in the two cycles before the synchronized reset
+  // arrives and clears them, so that no register samples an asynchronous pin.
   logic [1:0] open_pixel;
 
   assign open_pixel[0] = live_q && (room_q[0] || !ctrl_enable);
   assign open_pixel[1] = live_q && (room_q[1] || !ctrl_enable);
-  assign smp_tready    = rst_n && (smp_tid ? open_pixel[1] : open_pixel[0]);
+  assign open_beat     = smp_tid ? open_pixel[1] : open_pixel[0];
+  assign smp_tready    = rst_n && open_beat;
 
   assign cap_ready[0] = full_q[0] != 2'b00;
   assign cap_ready[1] = full_q[1] != 2'b00;
