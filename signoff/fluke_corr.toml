@@ -58,7 +58,7 @@ reason = "acknowledge into the ring; the core's reset seen by the ring node"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_regs.reg_rdata", "u_regs.reg_status"]
+from     = ["u_regs.read_data", "u_regs.no_register"]
 gated_by = ["u_ring.u_ack_sync.stage2_q"]
 reason   = "held by the core while its acknowledge is high, taken after the synchronized acknowledge"
 
