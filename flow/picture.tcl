@@ -15,4 +15,4 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
 read_def $::env(DEF_FILE)
 
 # Supply wires would hide the cells.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

@@ -96,3 +96,4 @@ for {set chain 1} {$chain <= $core_chains} {incr chain} {
     set last  [expr {$chain * $count / $core_chains - 1}]
     stitch $block $chain [up_and_back [lrange $core $first $last]]
 }
+source [file join [file dirname [info script]] port_buffers.tcl]
