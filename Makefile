@@ -12,6 +12,7 @@ comma := ,
 include flow/flow.mk
 include tools/eqcheck.mk
 include scripts/checks_sim.mk
+include scripts/checks_layout.mk
 
 .PHONY: all test ci cases model unit bench mutants early targets eqcheck \
         signoff own-checks views clean
@@ -64,8 +65,23 @@ test ci: model unit bench place early targets eqcheck
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
 #-------------------------------------------------------------------------------
+# The command runs first, then the project's own checks of what it does not
+# measure. Every step runs, and the target fails if any of them failed.
 signoff: finish
-	$(SIGNOFF) -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xreset || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(PYTHON) scripts/check_targets.py --routed --def $(FLOW_RESULTS)/6_final.def \
+	  --config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
