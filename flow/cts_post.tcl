@@ -2,6 +2,8 @@
 # cts_post.tcl  SRAM clocks onto the tree, constraints again, repair
 #===============================================================================
 
+source [file join [file dirname [info script]] query.tcl]
+
 set block [ord::get_db_block]
 
 #-------------------------------------------------------------------------------
@@ -29,9 +31,36 @@ foreach entry $::sram_clocks {
     }
     if {$best eq ""} {
         $iterm connect [$block findNet $root]
-    } else {
-        $iterm connect [[$best findITerm CLK] getNet]
+        continue
     }
+
+    # An SRAM clock pin loads as much as fifty register pins, so it gets a
+    # buffer of its own beside the leaf buffer of that register, fed from the
+    # same net. The leaf then keeps its slew, and the SRAM its latency.
+    set leaf   [[$best findITerm CLK] getNet]
+    set driver NULL
+    foreach sink [$leaf getITerms] {
+        if {[$sink isOutputSignal]} { set driver [$sink getInst] }
+    }
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+        $iterm connect $leaf
+        continue
+    }
+    set parent NULL
+    foreach driver_pin [$driver getITerms] {
+        if {[$driver_pin isInputSignal]} { set parent [$driver_pin getNet] }
+    }
+    set label  [string map {. _} $name]_$pin
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$label]
+    set net    [odb::dbNet_create $block clknet_sram_$label]
+    $net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]}  { $buffer_pin connect $parent }
+        if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+    }
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
 }
 
 #-------------------------------------------------------------------------------
