@@ -279,15 +279,29 @@ def framing_case(chips, code):
     return Case("framing", code, beats, 1, flags=flags, peaks=peaks)
 
 
+def strong_neighbors_case(chips, code):
+    rng = np.random.default_rng(108)
+
+    # The returns clip, which lifts each neighbor to about 350 a period, so
+    # 64 periods put every neighbor field between 2^14 and 2^15.
+    targets = (peak_with_neighbors(130, 2, 2200, 0.4, previous=0.9, following=0.95),
+               peak_with_neighbors(128, 5, 2200, 2.1, previous=0.95, following=0.9))
+    periods = [tuple(period_samples(chips, targets[pixel], 60, rng) for pixel in range(2))
+               for _ in range(8)]
+    return Case("strong_neighbors", code, paired_stream(periods), 64, repeat=8,
+                peaks=[(0, 130, 2), (1, 128, 5)])
+
+
 CASE_BUILDERS = {
-    "workload":    workload_case,
-    "integ1":      integ1_case,
-    "integ256":    integ256_case,
-    "weak_return": weak_return_case,
-    "neighbors":   neighbors_case,
-    "ties":        ties_case,
-    "bypass":      bypass_case,
-    "framing":     framing_case,
+    "workload":         workload_case,
+    "integ1":           integ1_case,
+    "integ256":         integ256_case,
+    "weak_return":      weak_return_case,
+    "neighbors":        neighbors_case,
+    "ties":             ties_case,
+    "bypass":           bypass_case,
+    "framing":          framing_case,
+    "strong_neighbors": strong_neighbors_case,
 }
 
 
@@ -335,6 +349,12 @@ def check_case(case, bank, flags):
         for index, fields in enumerate(found):
             if not fields["power_previous"] or not fields["power_next"]:
                 problems.append(f"detection {index}: a neighbor power is zero")
+    if case.name == "strong_neighbors":
+        for index, fields in enumerate(found):
+            for side in ("power_previous", "power_next"):
+                if not 1 << 14 <= fields[side] < 1 << 15:
+                    problems.append(f"detection {index}: {side} {fields[side]} is outside "
+                                    f"2^14 to 2^15 - 1")
     if case.name == "bypass":
         if sorted(fields["lag"] & 3 for fields in found) != [0, 1, 2, 3]:
             problems.append("peaks do not cover accumulator fields 0 to 3")
@@ -404,7 +424,7 @@ def main():
         problems = check_case(case, bank, flags)
         write_case(case, args.output / name)
         peak = max(model.detection_fields(word)["power"] for word in case.detections)
-        print(f"{name:12s} beats {len(case.beats):5d} x {case.repeat:3d}  "
+        print(f"{name:16s} beats {len(case.beats):5d} x {case.repeat:3d}  "
               f"detections {len(case.detections):3d}  flags {flags:#x}  "
               f"largest power {peak:8d}  {seconds:6.2f} s")
         for problem in problems:

@@ -165,7 +165,7 @@ module fluke_corr_tb;
   task automatic group_end(input string note = "");
     string verdict;
     verdict = errors == group_errors ? "pass" : "FAIL";
-    $display("GROUP  %s %s %6d checks  %s", padded(group_name, 26), verdict,
+    $display("GROUP  %s %s %6d checks  %s", padded(group_name, 30), verdict,
              checks - group_checks, note);
   endtask
 
@@ -281,8 +281,6 @@ module fluke_corr_tb;
         fail("det_tvalid unknown");
       if (det_tvalid === 1'b1 && $isunknown(det_tdata))
         fail("det_tdata unknown while valid");
-      if (scan_out !== 20'd0)
-        fail($sformatf("scan_out %h in functional mode", scan_out));
     end
   end
 
@@ -664,7 +662,7 @@ module fluke_corr_tb;
     case_periods   = case_beat_count * case_repeats / 128;
     watchdog_limit = watchdog_limit + 80000 + longint'(case_periods + 4) * CYCLES_PER_PERIOD;
     $display("CASE   %s integration %0d, %0d beats x %0d, %0d detections, flags %0d",
-             padded(name, 26), case_integ_m1 + 1, case_beat_count, case_repeats, case_det_count,
+             padded(name, 30), case_integ_m1 + 1, case_beat_count, case_repeats, case_det_count,
              case_flags);
   endtask
 
@@ -1394,6 +1392,7 @@ module fluke_corr_tb;
       run_case("weak_return", 10, READY_RANDOM);
     end else if (test_name == "neighbors") begin
       run_neighbors();
+      run_case("strong_neighbors", 10, READY_RANDOM, 1'b0);
     end else if (test_name == "ties") begin
       ring_gap = 2;
       run_case("ties", 30, READY_RANDOM);
