@@ -14,7 +14,7 @@ include tools/eqcheck.mk
 include scripts/checks_sim.mk
 include scripts/checks_layout.mk
 
-.PHONY: all test ci cases model unit bench mutants early targets eqcheck \
+.PHONY: all test ci cases model unit bench function early targets eqcheck \
         signoff own-checks views clean
 
 all: test
@@ -47,8 +47,9 @@ unit:
 bench:
 	$(SIGNOFF) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) -j $(JOBS) --only mutants --out build/signoff/mutants
+# The bench, its coverage and the mutants, as CI runs them
+function:
+	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
 	$(SIGNOFF) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb.def --out build/signoff/early
@@ -60,7 +61,7 @@ targets: place
 #-------------------------------------------------------------------------------
 # Continuous integration: sources, bench, flow through global placement
 #-------------------------------------------------------------------------------
-test ci: model unit bench place early targets eqcheck
+test ci: model unit function place early targets eqcheck
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout

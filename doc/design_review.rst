@@ -15,7 +15,8 @@ FLUKE-CORR Design Review
 The plan was reviewed against the requirements before any design work, and
 the following table gives each finding with its failing case, severity, fix
 and covering test. R1 to R10 are the findings of FLUKE-CORR Architecture
-Plan: Design Review Findings and S1 to S6 those of the second review. Spec
+Plan: Design Review Findings, S1 to S6 those of the second review, and F1
+was found later by the sign-off crossing check. Spec
 and Interface refer to sections of the FLUKE-CORR Correlator Bank
 Specification and the FLUKE-CORR Interface Specification, and names in code
 type are runs of the top-level testbench.
@@ -125,4 +126,12 @@ S6   Two accumulators are equal.     Serious   Ties go to the lowest         ``t
      the order of the lanes and on             lowest lag (Spec 3.6).        Doppler bins.
      LANES, so the RTL and the
      model disagree.
+F1   ``rst_n`` falls just before     Serious   Capture takes beats on its    Sign-off crossings, which
+     an edge. Capture's beat                   own ready, and only the       passes on the routed design
+     registers took ``smp_tready``,            port's ``smp_tready`` is      of commit e03c571;
+     which the raw pin gates, so               gated by the raw pin. A beat  ``resets`` with
+     an asynchronous input reached             taken in the two cycles       ``smp_tvalid`` high at the
+     170 registers and could leave             before the synchronized       reset edge.
+     them metastable.                          reset arrives is cleared
+                                               with the rest.
 ===  ==============================  ========  ============================  ============================
