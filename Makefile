@@ -37,9 +37,9 @@ model:
 # Unit testbenches
 #-------------------------------------------------------------------------------
 unit:
-	$(MAKE) --no-print-directory -f tb/unit/acc_lane.mk
-	$(MAKE) --no-print-directory -f tb/unit/ring.mk
-	$(MAKE) --no-print-directory -f tb/unit/engine.mk
+	$(MAKE) --no-print-directory -f tb/unit/acc_lane.mk acc_lane
+	$(MAKE) --no-print-directory -f tb/unit/ring.mk run
+	$(MAKE) --no-print-directory -f tb/unit/engine.mk run
 
 #-------------------------------------------------------------------------------
 # Sign-off groups run while working

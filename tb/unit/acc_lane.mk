@@ -13,6 +13,7 @@ acc_lane: $(ACC_LANE_DIR)/Vacc_lane_tb
 	$(ACC_LANE_DIR)/Vacc_lane_tb +verilator+seed+$(ACC_LANE_SEED)
 
 $(ACC_LANE_DIR)/Vacc_lane_tb: $(ACC_LANE_RTL) $(ACC_LANE_TB) tb/unit/acc_lane.mk
+	mkdir -p $(ACC_LANE_DIR)
 	verilator --binary --timing \
 	  -j 2 --top-module acc_lane_tb -Mdir $(ACC_LANE_DIR) \
 	  $(ACC_LANE_RTL) $(ACC_LANE_TB)

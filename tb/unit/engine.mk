@@ -48,6 +48,7 @@ run: $(BUILD)/obj/Vengine_tb $(VECTORS)/lanes.hex
 	$(BUILD)/obj/Vengine_tb +vectors=$(VECTORS) +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 $(BUILD)/obj/Vengine_tb: $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 --top-module engine_tb \
 	  --timescale 1ns/1ps --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-INITIALDLY -Mdir $(BUILD)/obj $(SOURCES)

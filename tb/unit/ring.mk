@@ -23,6 +23,7 @@ run: $(BUILD)/obj/Vring_tb
 	$(BUILD)/obj/Vring_tb +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 $(BUILD)/obj/Vring_tb: $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 1 --top-module ring_tb \
 	  --timescale 1ns/1ps --x-assign unique --x-initial unique \
 	  -Mdir $(BUILD)/obj $(SOURCES)
