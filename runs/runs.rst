@@ -16,14 +16,17 @@ Run        Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  GR ovfl.  DR
 =========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
 syn-2      3154c7b  synthesis        -231      n/a       n/a        n/a       n/a        32,288  4,498
 place-1    1fedb30  placement        +22.7     0         -7.8       n/a       n/a        36,249  5,646
-flow-1     bde7707  GDS (flow)       +26.7     0         +2.1       63        0          41,075  6,110
-signoff-1  bde7707  sign-off         +37.3     0         +6.4       63        0 (drc)    41,075  5,968
-flow-3     e03c571  GDS (flow)       +14.9     0         +9.7       124       0          40,490  6,075
-signoff-2  e03c571  sign-off, PASS   +18.0     0         +9.3       124       0 (drc)    40,490  5,933
+flow-1     bde7707  GDS (flow)       +26.7     0         +2.1       26        0          41,075  6,110
+signoff-1  bde7707  sign-off         +37.3     0         +6.4       26        0 (drc)    41,075  5,968
+flow-3     e03c571  GDS (flow)       +14.9     0         +9.7       79        0          40,490  6,075
+signoff-2  e03c571  sign-off, PASS   +18.0     0         +9.3       79        0 (drc)    40,490  5,933
 =========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
-placement slack of place-1 before the clock tree and hold repair. Hold of
+placement slack of place-1 before the clock tree and hold repair. The
+overflow column counts the tracks by which gcell edges exceed the router's
+derated capacity after the last repair; on every such edge the global router
+reported free tracks, so no edge is short of real tracks. Hold of
 flow runs is after repair. Area is the standard-cell area, by the flow's
 report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs. Records of the runs that changed the design:
 

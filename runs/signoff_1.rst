@@ -57,13 +57,13 @@ Worst clock-pin slew, TT     110.1 ps   44.9 ps
 Ports without a buffer       4          0
 Setup WNS, flow report       +26.7 ps   +14.9 ps
 Hold WNS, flow report        +2.1 ps    +9.7 ps
-Global-route overflow        63         124
+Global-route overflow        26         79
 ===========================  =========  =========
 
 3 Not checked
 =============
 
 Power and static IR drop did not run, because the workload failed on the
-final netlist. The global router left 63 (flow-1) and 124 (flow-3) overflows,
-which the detailed router cleared with no violation; detailed routing was
-started with that overflow.
+final netlist. After its last repair the global router left 26 (flow-1) and
+79 (flow-3) tracks over its derated capacity, each on a gcell edge with free
+tracks, and the detailed router finished with no violation.
