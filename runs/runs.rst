@@ -20,6 +20,7 @@ flow-1     bde7707  GDS (flow)       +26.7     0         +2.1       26        0 
 signoff-1  bde7707  sign-off         +37.3     0         +6.4       26        0 (drc)    41,075  5,968
 flow-3     e03c571  GDS (flow)       +14.9     0         +9.7       79        0          40,490  6,075
 signoff-2  e03c571  sign-off, PASS   +18.0     0         +9.3       79        0 (drc)    40,490  5,933
+signoff-3  8a32867  make signoff     +18.0     0         +9.3       79        0 (drc)    40,490  5,933
 =========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -33,6 +34,7 @@ report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs.
 - ``first_synthesis.rst``: the cell count and the lane count (syn-1, syn-2).
 - ``trial_placement.rst``: floorplan changes from the placement trials.
 - ``signoff_1.rst``: the first whole sign-off run and its fixes.
-- ``signoff_2.rst``: the second whole sign-off run, which passed.
+- ``signoff_2.rst``: the second whole sign-off run, which passed, and its
+  repeat (signoff-3) by ``make signoff`` on a clean checkout.
 
 The layout picture ``layout.png`` is of flow-3.

@@ -58,3 +58,36 @@ derate.
 
 Six mutants survive. Each changes no output in any cycle, as
 ``tb/README.rst`` argues for every one.
+
+3 Repeat from a clean checkout (signoff-3)
+==========================================
+
+``make signoff`` on a clean checkout of commit 8a32867, with an empty build
+folder, rebuilt the design from the RTL to GDS in 3 minutes and ran the
+sign-off and the own checks in 31 minutes in all. The layout came out the
+same, every figure equal to signoff-2 and within the record.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fluke_corr: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   PASS scan shift: 20 chains, 1101 shift cycles of 10.0 ns
+   PASS xreset rtl
+   PASS xreset netlist
+   slices: 3788 registers checked, 0 outside their slice
+   count         40490     5850      14.4      32.0
+   views PASS
+
+The own layout measurements of that run are given below.
+
+=====================================  =================================
+Figure                                 signoff-3
+=====================================  =================================
+Utilization, floorplan / routed        53.2% / 55.7%
+SLVT share                             5,850 of 40,490 cells (14.4%)
+core_clk latency to registers, SS      281.2 to 313.4 ps (skew 32.1 ps)
+core_clk latency to SRAMs, SS          308.9 to 322.1 ps
+Worst clock-tree pin slew, SS / FF     70.4 / 39.7 ps
+Registers outside their slice          0 of 3,788
+=====================================  =================================
