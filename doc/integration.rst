@@ -14,14 +14,14 @@ FLUKE-CORR Integration Notes
 
 FLUKE-CORR is a flat ASAP7 hard macro, the correlator bank of two pixels, and
 the receiver chip places sixteen of them. The outline is fixed from the
-measured area at RTL freeze, and the figures of the following table that are
-marked as estimates will be replaced by measured ones then.
+measured area at RTL freeze. The figures of the following table are measured
+on the signed-off layout.
 
 ================  ========================================================
 Item              Value
 ================  ========================================================
 Shape             Rectangle of 1.6 to 1, long side east to west
-Core              About 225 x 141 um (estimate until RTL freeze)
+Die and core      224.2 x 140.1 um die, 219.9 x 135.8 um core, measured
 Utilization       53% of the core by cells and macros
 Macros            Nine, all inside the core, in R0 or MY
 Routing layers    Signals on M1 to M7, power on M8 and M9
@@ -135,22 +135,29 @@ is timed, so capture cycles run at the shift rate.
 8 Hand-off Views
 ================
 
-Each view is built under ``build/`` from a clean checkout by the make target
-in the following table. The views are not committed.
+Every view is built into ``build/views/`` from a clean checkout by
+``make views`` (after ``make finish``, or as the last step of ``make
+signoff``), which also checks that the LEF and both Liberty files carry all
+808 port bits. The views are not committed. The files are listed in the
+following table.
 
-=============  ========================================  ============================
-View           Content                                   Make target
-=============  ========================================  ============================
-GDS            Merged layout of the block                ``make gds``
-LEF            Abstract with pins, obstructions and the  ``make lef``
-               M9 supply straps
-Liberty        Timing views at SS (0.63 V, 100 C) and    ``make liberty``
-               FF (0.77 V, 0 C)
-Netlist        Routed, scan-inserted Verilog netlist     ``make netlist``
-SPEF           Parasitics extracted from the routed      ``make spef``
-               layout
-SDC            Constraints of the modes ``func`` and     ``make sdc``
-               ``shift``
-Slice script   Bit-slice placement of the engine and     Committed source, no target
-               lane registers
-=============  ========================================  ============================
+=====================  ========================================
+File                   Content
+=====================  ========================================
+``fluke_corr.gds``     Merged layout of the block
+``fluke_corr.lef``     Abstract with pins, obstructions and the
+                       M9 supply straps
+``fluke_corr_ss.lib``  Timing view at SS (0.63 V, 100 C)
+``fluke_corr_ff.lib``  Timing view at FF (0.77 V, 0 C)
+``fluke_corr.v``       Routed, scan-inserted Verilog netlist
+``fluke_corr.spef``    Parasitics extracted from the routed
+                       layout
+``sdc/``               Constraints of the modes ``func`` and
+                       ``shift``
+``slices/``            Bit-slice placement script of the engine
+                       and lane registers, with its map
+=====================  ========================================
+
+Each Liberty view is written in a session of its own with only its corner
+loaded, from the functional SDC without its driving cells, so that the fast
+view keeps the fast clock-to-output. The views time the functional mode only.

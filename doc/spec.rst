@@ -524,25 +524,26 @@ low.
 ------------
 
 The die is a rectangle of 1.6 to 1 with the long side east to west, at 53%
-utilization of the core by cells and macros. The outline is fixed from the
-measured area at RTL freeze. Until then it is derived from the estimates in
-the following table, and the macro figures come from the LEF.
+utilization of the core by cells and macros. The outline was derived from the
+plan's estimate and then fixed from the measured area of the synthesized
+netlist at RTL freeze, as the following table gives. The macro figures come
+from the LEF.
 
-=================================================  ================
-Item                                               Area (um2)
-=================================================  ================
-Six fakeram_256x128, 16.72 x 84.0                  8,426.9
-One fakeram7_64x256, 33.25 x 46.8                  1,556.1
-Two fakeregfile_128x64, 8.36 x 33.6                561.8
-Standard cells, about 50,000 (estimate)            about 6,300
-Total                                              about 16,845
-Core at 53%                                        about 31,780
-=================================================  ================
+=================================================  ================  ================
+Item                                               Planned (um2)     Measured (um2)
+=================================================  ================  ================
+Six fakeram_256x128, 16.72 x 84.0                  8,426.9           8,426.9
+One fakeram7_64x256, 33.25 x 46.8                  1,556.1           1,556.1
+Two fakeregfile_128x64, 8.36 x 33.6                561.8             561.8
+Standard cells and taps at the floorplan           about 6,300       5,351
+Core at 53%                                        about 31,780      29,863
+=================================================  ================  ================
 
-At 1.6 to 1 the core is about 225 x 141 um (estimate). The south macro row
-is 84 um tall, which leaves a north band of about 55 um, enough for the
-46.8 um code store with its halos. The macros of the south row take 117 um
-of the core's width.
+The measured core is 219.9 x 135.8 um inside a die of 224.2 x 140.1 um
+(53.2% at the floorplan). Timing repair, hold buffers and the clock tree
+take the routed utilization to 55.7%. The south macro row is 84 um tall,
+which leaves a north band of about 50 um, enough for the 46.8 um code store
+with its halos.
 
 10.2 Macro Placement
 --------------------
