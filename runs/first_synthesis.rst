@@ -29,12 +29,14 @@ multiplier is about 4,900.
 ============
 
 Only LANES = 4 is implemented in the RTL, so the two-lane count was not
-measured. The placed design of flow-1 holds 45,937 standard cells plus 4,862
-taps, which is the count nearest the 50,000 of the specification, and the
+measured. The choice does not need it: the four-lane design places 40,490
+standard cells (signoff-2), already 19% under the 50,000 of the
+specification, and two lanes halve the engine's datapath and the power and
+accumulate lanes while every other unit stays, so their count can only be
+lower and farther from 50,000. LANES therefore stays at 4, and the
 sustained workload measures 5,683 cycles per period against the four-lane
-goal of 6,144. LANES stays at 4. The two-lane variant would halve the
-engine's datapath and double the period to about 11,600 cycles, and is not
-built.
+goal of 6,144. The count is far enough under 50,000 that it is stated in the
+README; no logic was added or removed to move it.
 
 3 Slack at synthesis
 ====================
