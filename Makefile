@@ -57,6 +57,10 @@ early: place
 targets: place
 	$(PYTHON) scripts/check_targets.py --def $(FLOW_RESULTS)/3_place.odb.def \
 	  --config flow/config.mk
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.odb.def QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/layout/check_placed.tcl \
+	  > build/check_placed.log 2>&1 || { grep -v '^\[INFO' build/check_placed.log | tail -20; exit 1; }
+	grep -E '^(pass|FAIL|PLACED)' build/check_placed.log
 
 #-------------------------------------------------------------------------------
 # Continuous integration: sources, bench, flow through global placement

@@ -63,6 +63,8 @@ foreach entry $::sram_clocks {
     $buffer setPlacementStatus PLACED
 }
 
+global_connect
+
 #-------------------------------------------------------------------------------
 # Constraints after the tree
 #-------------------------------------------------------------------------------

@@ -40,14 +40,27 @@ proc on_grid {value origin pitch} {
     expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
 }
 
-# Lower left corner on the placement grid of the core.
+# Lower left corner on the placement grid of the core. place_macro also
+# aligns the pins to the routing tracks, which can move the macro off the row
+# grid, so lower rows are tried until the placed corner lies on both.
 proc place_sram {inst x y orientation} {
-    set core [[ord::get_db_block] getCoreArea]
-    set row  [lindex [[ord::get_db_block] getRows] 0]
-    set site [$row getSite]
-    set x [on_grid $x [microns [$core xMin]] [microns [$site getWidth]]]
-    set y [on_grid $y [microns [$core yMin]] [microns [$site getHeight]]]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set core   [[ord::get_db_block] getCoreArea]
+    set row    [lindex [[ord::get_db_block] getRows] 0]
+    set site   [$row getSite]
+    set x      [on_grid $x [microns [$core xMin]] [microns [$site getWidth]]]
+    set y      [on_grid $y [microns [$core yMin]] [microns [$site getHeight]]]
+    set step_x [$site getWidth]
+    set step_y [$site getHeight]
+    for {set try 0} {$try < 16} {incr try} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        lassign [$inst getLocation] placed_x placed_y
+        if {($placed_x - [$core xMin]) % $step_x == 0 && ($placed_y - [$core yMin]) % $step_y == 0} {
+            return
+        }
+        set y [expr {$y - [microns $step_y]}]
+    }
+    utl::error FLW 902 "SRAM [$inst getName] found no place on the row grid"
 }
 
 #-------------------------------------------------------------------------------

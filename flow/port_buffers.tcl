@@ -62,4 +62,5 @@ foreach bterm [$block getBTerms] {
     $buffer setDoNotTouch 1
     incr added
 }
+global_connect
 utl::report "Port buffers added: $added"
