@@ -1,5 +1,5 @@
 #===============================================================================
-# eqcheck.mk  Equivalence of the placed netlist with the RTL
+# equivalence.mk  Equivalence of the placed netlist with the RTL
 #===============================================================================
 # Included by the top Makefile after flow/flow.mk, which gives FLOW_MAKE,
 # FLOW_RESULTS, SYNTH_DIR and RTL_FILES.
@@ -12,7 +12,7 @@ EQ_MACROS  := $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 EQ_CELLS    = $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(EQ_LIBDIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 EQ_THREADS ?= 4
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 $(FLOW_RESULTS)/3_place.odb.v: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) 3_place.odb.v
@@ -20,7 +20,7 @@ $(FLOW_RESULTS)/3_place.odb.v: $(FLOW_RESULTS)/3_place.odb
 # The reference keeps the ICG cell and the macros as boxes of their Liberty
 # views. Scan is compared in functional mode only: scan_en and test_mode are
 # held at 0, and scan_out is taken off both designs.
-eqcheck: $(FLOW_RESULTS)/3_place.odb.v $(SYNTH_NETLIST)
+equivalence: $(FLOW_RESULTS)/3_place.odb.v $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top fluke_corr \
