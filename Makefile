@@ -10,11 +10,11 @@ JOBS    ?= 8
 comma := ,
 
 include flow/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/checks_sim.mk
 include scripts/checks_layout.mk
 
-.PHONY: all test ci cases model unit bench function early targets eqcheck \
+.PHONY: all test ci cases model unit bench function early targets equivalence \
         signoff own-checks views clean
 
 all: test
@@ -65,7 +65,7 @@ targets: place
 #-------------------------------------------------------------------------------
 # Continuous integration: sources, bench, flow through global placement
 #-------------------------------------------------------------------------------
-test ci: model unit function place early targets eqcheck
+test ci: model unit function place early targets equivalence
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
