@@ -23,6 +23,7 @@ signoff-2  e03c571  sign-off, PASS   +18.0     0         +9.3       79        0 
 signoff-3  8a32867  make signoff     +18.0     0         +9.3       79        0 (drc)    40,490  5,933
 flow-4     8dadea8  GDS (flow)       +0.5      0         +4.1       105       0          40,350  6,082
 signoff-4  8dadea8  sign-off, PASS   +42.0     0         +3.2       105       0 (drc)    40,350  5,940
+signoff-5  2084693  make signoff     +42.0     0         +3.2       105       0 (drc)    40,350  5,940
 =========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -40,6 +41,7 @@ report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs.
   repeat (signoff-3) by ``make signoff`` on a clean checkout.
 
 - ``signoff_4.rst``: the placed-design check, the code store on the row grid,
-  and the sign-off of that layout.
+  the sign-off of that layout, and its repeat (signoff-5) by ``make signoff``
+  on a clean checkout.
 
 The layout picture ``layout.png`` is of flow-4.

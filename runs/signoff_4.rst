@@ -57,3 +57,24 @@ The flow's own report read only +0.5 ps of setup on this layout, on a
 write-data path into the working store timed with the SRAM's typical view
 and the 10% derate. Sign-off, with extracted parasitics, reads +42.0 ps.
 runs/signoff.csv now holds the figures of signoff-4.
+
+3 Repeat from a clean checkout (signoff-5)
+==========================================
+
+``make signoff`` on a clean checkout of commit 2084693, with an empty build
+folder, rebuilt the design from the RTL and ran the sign-off and the own
+checks in 28 minutes. Every figure equals signoff-4.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fluke_corr: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   PASS scan shift: 20 chains, 1101 shift cycles of 10.0 ns
+   PASS xreset rtl
+   PASS xreset netlist
+   count         40350     5751      14.3      32.0
+   views PASS
+
+The CI command (``.ci/run``) passed on a clean clone of the same commit with
+an empty HOME in 11 minutes.
