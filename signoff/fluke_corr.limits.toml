@@ -97,3 +97,8 @@ load_ff   = 5
 [[goal]]
 figure = "bench_period_cycles"
 max    = 6144
+
+# outline: 1.6:1 at 53% utilization, 224.2 x 140.1 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 31500
