@@ -1,11 +1,16 @@
 #===============================================================================
-# die.tcl  Die and core outline from the measured cell area
+# die.tcl  Frozen die and core outline
 #===============================================================================
 
-# cells, taps and SRAMs over the core; die width over height
-set utilization 0.53
-set die_aspect  1.6
-set margin      2.16
+# Outline at RTL freeze: 1.6:1 at 53% utilization of the core by cells, taps
+# and macros, derived in the specification (Section 10.1). Pins, macros and
+# the grid are placed against these figures, so they stay fixed when the
+# netlist changes.
+set ::env(DIE_AREA)  "0 0 224.208 140.130"
+set ::env(CORE_AREA) "2.160 2.160 222.048 137.970"
+
+# The floorplan may reach 56% before the derivation must be redone.
+set utilization_max 0.56
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -37,43 +42,30 @@ foreach library [$db getLibs] {
         set site [$library findSite $::env(PLACE_SITE)]
     }
 }
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set site_width  [expr {double([$site getWidth]) / $dbu}]
+set rows        [expr {round($core_height / $row_height)}]
 set tap         [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area    [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set tap_total   [expr {$rows * (2 + $core_width / 25.0 / 2) * $tap_area}]
 
 #-------------------------------------------------------------------------------
-# Outline
+# Fit
 #-------------------------------------------------------------------------------
-# (1.6 h - 2m)(h - 2m) = core area, solved for the die height h, then snapped
-# to whole rows and sites.
-proc snap {value pitch} {
-    expr {round($value / $pitch) * $pitch}
-}
-
-# The taps follow the outline, so it is worked out twice.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set b [expr {-2.0 * $margin * ($die_aspect + 1)}]
-    set c [expr {4.0 * $margin * $margin - $core_area}]
-    set die_height  [expr {(-$b + sqrt($b * $b - 4 * $die_aspect * $c)) / (2 * $die_aspect)}]
-    set core_height [snap [expr {$die_height - 2 * $margin}] $row_height]
-    set core_width  [snap [expr {$die_aspect * ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
-    set rows        [expr {round($core_height / $row_height)}]
-    set taps        [expr {$rows * (2 + $core_width / 25.0 / 2)}]
-    set core_area   [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width  [expr {$die_aspect * $die_height}]
-set margin_x   [snap [expr {($die_width - $core_width) / 2}] 0.001]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin \
-                          [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
+set core_area   [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area + $tap_total) / $core_area}]
 
 utl::report [format "Cells %.0f um2, macros %.0f um2, taps about %.0f um2" \
-                 $cell_area $macro_area [expr {$taps * $tap_area}]]
+                 $cell_area $macro_area $tap_total]
 utl::report "Die  $::env(DIE_AREA)"
 utl::report "Core $::env(CORE_AREA)"
+utl::report [format "Floorplan utilization %.1f%%" [expr {100 * $utilization}]]
+
+if {$utilization > $utilization_max} {
+    utl::error FLW 900 [format "The cells no longer fit the frozen outline:\
+        %.1f%% of the core against at most %.0f%%. Derive a new outline and\
+        move the pins and macros with it." [expr {100 * $utilization}] \
+        [expr {100 * $utilization_max}]]
+}
