@@ -36,6 +36,16 @@ module fluke_corr #(
 );
 
   // ---------------------------------------------------------------------------
+  // Size
+  // ---------------------------------------------------------------------------
+
+  // The memory map, the lane slices of the floorplan and the bench's timing
+  // hold for four lanes only.
+  if (LANES != 4) begin : g_lanes
+    $fatal(1, "fluke_corr: LANES = %0d is not built; only LANES = 4 is supported", LANES);
+  end
+
+  // ---------------------------------------------------------------------------
   // Resets and clocks
   // ---------------------------------------------------------------------------
 
