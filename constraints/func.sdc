@@ -65,11 +65,11 @@ set_input_delay  {*}$core -min 0   [get_ports det_tready]
 # core_clk and ring_clk: scan chains, south
 #-------------------------------------------------------------------------------
 # The scan ports are idle in this mode. They carry the sample budget so that
-# the first and last register of every chain stay timed. Chain 0 holds the
-# ring domain and chains 1 to 19 the core.
+# the first and last register of every chain stay timed. Chain 19 holds the
+# ring domain and chains 0 to 18 the core.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 1} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -77,10 +77,10 @@ set_input_delay  {*}$core -max 400  $core_scan_in
 set_input_delay  {*}$core -min 0    $core_scan_in
 set_output_delay {*}$core -max 400  $core_scan_out
 set_output_delay {*}$core -min 0    $core_scan_out
-set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[0]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[0]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[0]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[0]}]
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[19]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[19]}]
 
 #-------------------------------------------------------------------------------
 # ring_clk: register ring, north

@@ -14,9 +14,8 @@ FLUKE-CORR Interface Specification
 
 The bank ``fluke_corr`` has the ports in the following table. The budget is
 the delay taken outside the block, counted from the clock edge at the port,
-in mode ``func`` unless marked. The scan chains are clocked by ``clk`` and, for
-chain 19, by ``ring_clk``. ``scan_en`` and ``test_mode`` are held constant in
-each mode. The supplies VDD and VSS are the block's M9 straps.
+in mode ``func`` unless marked. ``scan_en`` and ``test_mode`` are held
+constant in each mode. The supplies VDD and VSS are the block's M9 straps.
 
 ==================  =====  ===  ========  ====  ============
 Port                Width  Dir  Clock     Edge  Budget
@@ -39,8 +38,10 @@ Port                Width  Dir  Clock     Edge  Budget
 ``ring_in_valid``   1      in   ring_clk  N     4 ns
 ``ring_out_data``   8      out  ring_clk  N     4 ns
 ``ring_out_valid``  1      out  ring_clk  N     4 ns
-``scan_in``         20     in   clk       S     4 ns (shift)
-``scan_out``        20     out  clk       S     4 ns (shift)
+``scan_in[18:0]``   19     in   clk       S     4 ns (shift)
+``scan_in[19]``     1      in   ring_clk  S     4 ns (shift)
+``scan_out[18:0]``  19     out  clk       S     4 ns (shift)
+``scan_out[19]``    1      out  ring_clk  S     4 ns (shift)
 ``scan_en``         1      in   static    S
 ``test_mode``       1      in   static    S
 ==================  =====  ===  ========  ====  ============

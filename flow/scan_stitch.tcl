@@ -74,8 +74,8 @@ foreach inst [$block getInsts] {
 #-------------------------------------------------------------------------------
 # Stitch
 #-------------------------------------------------------------------------------
-# Chain 0 holds the ring domain. The core registers are cut into 19 strips of
-# equal count from west to east, chains 1 to 19. A chain runs north on the
+# Chain 19 holds the ring domain. The core registers are cut into 19 strips
+# of equal count from west to east, chains 0 to 18. A chain runs north on the
 # west half of its strip and back south on the east half, so that it starts
 # and ends near its ports on the south edge. SDFH has only QN, so the data
 # invert at every register of a chain.
@@ -87,13 +87,13 @@ proc up_and_back {places} {
     lmap place [concat $west $east] { lindex $place 2 }
 }
 
-stitch $block 0 [up_and_back $ring]
-
 set core  [lsort -integer -index 0 $core]
 set count [llength $core]
-for {set chain 1} {$chain <= $core_chains} {incr chain} {
-    set first [expr {($chain - 1) * $count / $core_chains}]
-    set last  [expr {$chain * $count / $core_chains - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last  [expr {($chain + 1) * $count / $core_chains - 1}]
     stitch $block $chain [up_and_back [lrange $core $first $last]]
 }
+
+stitch $block $core_chains [up_and_back $ring]
 source [file join [file dirname [info script]] port_buffers.tcl]

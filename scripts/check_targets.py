@@ -19,6 +19,7 @@ UTILIZATION      = 53.0
 UTIL_TOLERANCE   = 3.0
 HALO_UM          = 2.0
 CHAINS           = 20
+RING_CHAIN       = 19
 CHAIN_SPREAD     = 4
 TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTS    = {"N", "FN"}
@@ -240,6 +241,7 @@ def check_layers(config_path):
 # -----------------------------------------------------------------------------
 
 def check_chains(components, pins, nets):
+    wrong = len(failures)
     sinks = defaultdict(list)
     driver = {}
     for net, terms in nets.items():
@@ -321,12 +323,17 @@ def check_chains(components, pins, nets):
     if len(lengths) != CHAINS:
         fail(f"{len(lengths)} of {CHAINS} chains traced")
         return
-    ring_chains = [c for c, r in domains.items() if r == {"ring_clk"}]
-    core_chains = [c for c, r in domains.items() if r == {"clk"}]
-    if len(ring_chains) != 1 or len(core_chains) != CHAINS - 1:
-        fail(f"{len(ring_chains)} ring chains and {len(core_chains)} core chains, expected 1 and {CHAINS - 1}")
-    core_lengths = [lengths[c] for c in core_chains]
-    if core_lengths and max(core_lengths) - min(core_lengths) > CHAIN_SPREAD:
+
+    # domain of every chain by its index
+    core_index = [c for c in range(CHAINS) if c != RING_CHAIN]
+    for chain in range(CHAINS):
+        expected = "ring_clk" if chain == RING_CHAIN else "clk"
+        if domains[chain] != {expected}:
+            found = ", ".join(sorted(str(r) for r in domains[chain]))
+            fail(f"chain {chain} is clocked by {found}, expected {expected} "
+                 f"(ring domain on chain {RING_CHAIN}, core on chains {core_index[0]} to {core_index[-1]})")
+    core_lengths = [lengths[c] for c in core_index]
+    if max(core_lengths) - min(core_lengths) > CHAIN_SPREAD:
         fail(f"core chains hold {min(core_lengths)} to {max(core_lengths)} flops, spread over {CHAIN_SPREAD}")
 
     scan_flops = sum(1 for master, *_ in components.values() if master.startswith("SDF"))
@@ -336,9 +343,9 @@ def check_chains(components, pins, nets):
         fail(f"{len(plain_flops)} flops outside the chains, e.g. {plain_flops[0]}")
     if sum(lengths.values()) != scan_flops:
         fail(f"chains hold {sum(lengths.values())} of {scan_flops} scan flops")
-    if ring_chains and core_lengths:
-        passed(f"{CHAINS} chains: ring chain {lengths[ring_chains[0]]} flops, "
-               f"core chains {min(core_lengths)} to {max(core_lengths)} flops")
+    if len(failures) == wrong:
+        passed(f"{CHAINS} chains: ring chain {RING_CHAIN} of {lengths[RING_CHAIN]} flops, "
+               f"core chains {core_index[0]} to {core_index[-1]} of {min(core_lengths)} to {max(core_lengths)} flops")
 
 
 def main():

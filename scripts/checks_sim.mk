@@ -4,6 +4,7 @@
 include tools/sim.mk
 
 FLOW_HOME      ?= /opt/orfs/flow
+PYTHON         ?= python3
 CHECKS_SIM_DIR := build/checks_sim
 SIM_RESULTS    ?= build/flow/results/asap7/fluke_corr/base
 SIM_LOGS       ?= build/flow/logs/asap7/fluke_corr/base
@@ -12,7 +13,7 @@ SIM_RTL        ?= $(shell python3 -c \
 	'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_SRAMS      := $(wildcard rtl/models/*.sv)
 
-.PHONY: scan-shift xreset xreset-rtl xreset-netlist
+.PHONY: scan-shift scan-table xreset xreset-rtl xreset-netlist
 
 #-------------------------------------------------------------------------------
 # Cell models
@@ -50,6 +51,19 @@ scan-shift: $(SIM_NETLIST) $(SCAN_STITCH_LOG) $(CELLS_OTHER)
 	  scripts/scan_shift/scan_shift_tb.sv $(SCAN_LENGTHS) > $(SCAN_RUN_LOG) 2>&1 \
 	  || { grep -E '^CHAIN|FAIL' $(SCAN_RUN_LOG) || tail -20 $(SCAN_RUN_LOG); exit 1; }
 	grep -E '^(CHAIN|PASS)' $(SCAN_RUN_LOG)
+
+#-------------------------------------------------------------------------------
+# Scan chain table of the integration notes
+#-------------------------------------------------------------------------------
+# The table is traced from the routed netlist and names the run that made it,
+# so SCAN_RUN must be given (make scan-table SCAN_RUN=flow-5).
+SCAN_TABLE ?= doc/scan_chains.rst
+SCAN_RUN   ?=
+
+scan-table: $(SIM_NETLIST)
+	@[ -n "$(SCAN_RUN)" ] || { echo "FAIL scan table: name the layout run, e.g. SCAN_RUN=flow-5"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/scan_table.py --netlist $(SIM_NETLIST) \
+	  --run $(SCAN_RUN) --output $(SCAN_TABLE)
 
 #-------------------------------------------------------------------------------
 # Four-state reset on the RTL and the routed netlist

@@ -11,11 +11,21 @@ module scan_shift_tb;
   // Settings
   // ===========================================================================
 
-  localparam int  CHAINS          = 20;
-  localparam real SHIFT_PERIOD_NS = 10.0;
-  localparam int  MARGIN          = 32;
-  localparam int  WALK_BITS       = 64;
-  localparam int  MAX_CYCLES      = 8192;
+  localparam int  CHAINS         = 20;
+  localparam int  RING_CHAIN     = 19;
+  localparam real CLK_PERIOD_NS  = 10.0;
+  localparam int  MARGIN         = 32;
+  localparam int  WALK_BITS      = 64;
+  localparam int  MAX_CYCLES     = 8192;
+
+  // ring_clk runs at half the rate of clk and starts a quarter of a clk period
+  // late. No edge of one clock then meets an edge of the other, and a chain
+  // that shifts on the wrong clock drops or repeats bits.
+  localparam real RING_PERIOD_NS = 20.0;
+  localparam real RING_DELAY_NS  = 2.5;
+
+  localparam bit  CORE = 1'b0;
+  localparam bit  RING = 1'b1;
 
   // ===========================================================================
   // Design
@@ -80,10 +90,42 @@ module scan_shift_tb;
     $display("FAIL   %s", message);
   endtask
 
+  function automatic bit clock_of(input int chain);
+    return chain == RING_CHAIN ? RING : CORE;
+  endfunction
+
+  function automatic string clock_name(input bit domain);
+    return domain == RING ? "ring_clk" : "clk";
+  endfunction
+
+  function automatic string clock_column(input bit domain);
+    return domain == RING ? "ring_clk" : "clk     ";
+  endfunction
+
+  // ===========================================================================
+  // Clock of every output change
+  // ===========================================================================
+
+  // The last clock to rise is noted before its edge, so every change of a
+  // scan output can be charged to the clock that caused it.
+  bit                watching;
+  bit                last_rise;
+  int                moves [CHAINS][2];
+  logic [CHAINS-1:0] last_out;
+
+  always @(scan_out) begin
+    if (watching)
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (scan_out[chain] !== last_out[chain])
+          moves[chain][last_rise]++;
+    last_out = scan_out;
+  end
+
   // ===========================================================================
   // Streams
   // ===========================================================================
 
+  // Every stream counts the cycles of the chain's own clock.
   int   stitched [CHAINS];
   int   longest;
   int   flush_cycles;
@@ -109,20 +151,30 @@ module scan_shift_tb;
     return 1'($urandom_range(1));
   endfunction
 
-  // Both clocks run together. Outputs are sampled and inputs changed with
-  // the clocks low, half a period away from every register update.
-  task automatic shift();
+  // Outputs are sampled and inputs changed with the chain's clock low, half
+  // a period away from its register updates.
+  task automatic shift(input bit domain);
+    real period;
+    period = domain == RING ? RING_PERIOD_NS : CLK_PERIOD_NS;
+    if (domain == RING)
+      #(RING_DELAY_NS);
     for (int cycle = 0; cycle < total_cycles; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        stream_out[chain][cycle] = scan_out[chain];
-        scan_in[chain]           = stream_in[chain][cycle];
-      end
-      #(SHIFT_PERIOD_NS / 2);
-      clk      = 1'b1;
-      ring_clk = 1'b1;
-      #(SHIFT_PERIOD_NS / 2);
-      clk      = 1'b0;
-      ring_clk = 1'b0;
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (clock_of(chain) == domain) begin
+          stream_out[chain][cycle] = scan_out[chain];
+          scan_in[chain]           = stream_in[chain][cycle];
+        end
+      #(period / 2);
+      last_rise = domain;
+      if (domain == RING)
+        ring_clk = 1'b1;
+      else
+        clk = 1'b1;
+      #(period / 2);
+      if (domain == RING)
+        ring_clk = 1'b0;
+      else
+        clk = 1'b0;
     end
   endtask
 
@@ -132,6 +184,7 @@ module scan_shift_tb;
 
   // SDFH has only QN, so a chain of odd length returns its input inverted.
   task automatic check_chain(input int chain);
+    bit    own;
     logic  flushed;
     logic  expected;
     int    length;
@@ -139,11 +192,21 @@ module scan_shift_tb;
     int    first_mismatch;
     string verdict;
 
+    own     = clock_of(chain);
+    verdict = "ok";
+    if (moves[chain][!own] > 0) begin
+      verdict = "FAIL";
+      fail($sformatf("chain %0d: scan_out moves on %s edges (%0d of %0d changes), chain %0d must shift on %s",
+                     chain, clock_name(!own), moves[chain][!own],
+                     moves[chain][0] + moves[chain][1], chain, clock_name(own)));
+    end
+
     flushed = stream_out[chain][flush_cycles];
     if ($isunknown(flushed)) begin
       fail($sformatf("chain %0d: scan_out unknown after a flush of %0d cycles", chain,
                      flush_cycles));
-      $display("CHAIN  %2d  length    -  stitched %4d  FAIL", chain, stitched[chain]);
+      $display("CHAIN  %2d  %s  length    -  stitched %4d  FAIL", chain, clock_column(own),
+               stitched[chain]);
       return;
     end
 
@@ -155,7 +218,8 @@ module scan_shift_tb;
     if (length == 0) begin
       fail($sformatf("chain %0d: marker not seen within %0d cycles", chain,
                      total_cycles - flush_cycles));
-      $display("CHAIN  %2d  length    -  stitched %4d  FAIL", chain, stitched[chain]);
+      $display("CHAIN  %2d  %s  length    -  stitched %4d  FAIL", chain, clock_column(own),
+               stitched[chain]);
       return;
     end
 
@@ -169,7 +233,6 @@ module scan_shift_tb;
       end
     end
 
-    verdict = "ok";
     if (flushed !== length[0]) begin
       verdict = "FAIL";
       fail($sformatf("chain %0d: flushed output %b does not fit a length of %0d", chain,
@@ -186,9 +249,9 @@ module scan_shift_tb;
       fail($sformatf("chain %0d: %0d registers shift, %0d were stitched", chain, length,
                      stitched[chain]));
     end
-    $display("CHAIN  %2d  length %4d  stitched %4d  %s  %4d bits  %s", chain, length,
-             stitched[chain], length[0] ? "inverted" : "direct  ", total_cycles - length,
-             verdict);
+    $display("CHAIN  %2d  %s  length %4d  stitched %4d  %s  %4d bits  %s", chain,
+             clock_column(own), length, stitched[chain], length[0] ? "inverted" : "direct  ",
+             total_cycles - length, verdict);
   endtask
 
   // ===========================================================================
@@ -214,13 +277,19 @@ module scan_shift_tb;
       for (int cycle = 0; cycle < total_cycles; cycle++)
         stream_in[chain][cycle] = stream_bit(cycle);
 
-    shift();
+    watching = 1'b1;
+    fork
+      shift(CORE);
+      shift(RING);
+    join
+    watching = 1'b0;
+
     for (int chain = 0; chain < CHAINS; chain++)
       check_chain(chain);
 
     if (errors == 0) begin
-      $display("PASS scan shift: %0d chains, %0d shift cycles of %4.1f ns", CHAINS,
-               total_cycles, SHIFT_PERIOD_NS);
+      $display("PASS scan shift: %0d chains, %0d shift cycles, clk at %4.1f ns, ring_clk at %4.1f ns on chain %0d",
+               CHAINS, total_cycles, CLK_PERIOD_NS, RING_PERIOD_NS, RING_CHAIN);
       $finish;
     end
     $fatal(1, "FAIL scan shift: %0d errors", errors);
