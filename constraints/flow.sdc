@@ -16,6 +16,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Sign-off holds edges at every pin of the trees under 80 ps, the kit's 60 ps
+# bar for clock pins at typical with the slow corner's slower edges. The tree
+# is built to 70 ps, because the SRAM clock buffers added after it and the
+# routed wires took some pins to 82 ps at SS against an 80 ps aim.
+set_max_transition -clock_path 70 [all_clocks]
+
 #-------------------------------------------------------------------------------
 # Mode
 #-------------------------------------------------------------------------------

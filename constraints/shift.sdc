@@ -16,6 +16,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Edges at every pin of the trees stay under 80 ps, the kit's 60 ps bar for
+# clock pins at typical with the slow corner's slower edges.
+set_max_transition -clock_path 80 [all_clocks]
+
 #-------------------------------------------------------------------------------
 # Mode
 #-------------------------------------------------------------------------------
