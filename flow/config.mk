@@ -59,6 +59,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_TCL)/slices.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
 
+# Repair keeps the port buffers as they are placed. The outputs drive the
+# chip's wire and 5 fF, where BUFx2 alone took 44 ps at SS on det_tvalid.
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4f_ASAP7_75t_R
+
 #-------------------------------------------------------------------------------
 # Clock tree
 #-------------------------------------------------------------------------------
@@ -75,5 +79,11 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing and finishing
 #-------------------------------------------------------------------------------
 # Routing stays on M2 to M7 (above). Fill cells go in after detailed routing.
+# Hold at the fast corner loses up to 7 ps from the global-route estimate to
+# the routed wires, so the routed layout is repaired once more on extracted
+# parasitics to the same 10 ps. The router's own extraction reads long port
+# wires up to 10 ps faster than sign-off does, hence the setup margin.
+export ECO_HOLD_MARGIN      = 10
+export ECO_SETUP_MARGIN     = 10
 export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/final_pre.tcl
 export GDS_ALLOW_EMPTY      = fake.*

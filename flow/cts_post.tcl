@@ -50,8 +50,11 @@ foreach entry $::sram_clocks {
     foreach driver_pin [$driver getITerms] {
         if {[$driver_pin isInputSignal]} { set parent [$driver_pin getNet] }
     }
+    # The leaf's own master can be too weak for the SRAM pin's load at the
+    # slow corner, so the buffer is a strong one of the tree's flavor.
     set label  [string map {. _} $name]_$pin
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$label]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$label]
     set net    [odb::dbNet_create $block clknet_sram_$label]
     $net setSigType CLOCK
     foreach buffer_pin [$buffer getITerms] {

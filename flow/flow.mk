@@ -23,34 +23,35 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fluke_corr/base
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The netlist and constraints are handed over as the flow's own synthesis
-# results, and -o keeps the flow from making them again. Since -o also hides
-# their dates, a new netlist or SDC clears every later result by hand.
+# results, and -o keeps the flow from making them again.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOLS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+# Scripts that only read the finished layout
+REPORT_SCRIPTS := flow/extract.tcl flow/final_timing.tcl flow/picture.tcl flow/slices_check.tcl
+FLOW_SOURCES   := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk $(LAYOUT_HOOKS) \
+	$(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl))
+
+# The layout is redone when the content of an input changes, whatever the
+# dates. The checksums of the inputs are compared on every call, and a change
+# clears every result and hands the netlist and constraints over again.
+$(FLOW_RESULTS)/flow_inputs.sha256: $(SYNTH_NETLIST) FORCE
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+	sha256sum $(FLOW_SOURCES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*; \
+	  cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
+	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  mv $@.new $@; fi
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp $< $@
+FLOW_INPUTS := $(FLOW_RESULTS)/flow_inputs.sha256
 
-# A changed hook or setting also clears the layout, since the flow does not
-# know the hooks as prerequisites.
-$(FLOW_RESULTS)/flow_scripts.stamp: $(wildcard flow/*.tcl) flow/config.mk
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	touch $@
+.PHONY: FORCE
+FORCE:
 
-FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-	$(FLOW_RESULTS)/flow_scripts.stamp
-
-.PHONY: synth floorplan place cts route finish slice_check
+.PHONY: synth floorplan place cts route finish timing slice_check
 
 synth: $(SYNTH_NETLIST)
 
@@ -72,6 +73,39 @@ route: $(FLOW_INPUTS)
 
 finish: $(FLOW_INPUTS)
 	$(FLOW_MAKE) finish
+	$(MAKE) --no-print-directory timing
+
+#-------------------------------------------------------------------------------
+# Final timing report
+#-------------------------------------------------------------------------------
+# Parasitics come from OpenROAD's extraction with the kit's rules, and each
+# mode and corner is timed in a session of its own.
+TIMING_DIR := $(FLOW_WORK)/timing
+
+timing:
+	mkdir -p $(TIMING_DIR)
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_SPEF=$(TIMING_DIR)/final.spef \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit -threads $(FLOW_THREADS) \
+	  flow/extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/extract.log; exit 1; }
+	for mode in func shift; do for corner in SS TT FF; do \
+	  LAYOUT_CORNER=$$corner LAYOUT_SDC=constraints/$$mode.sdc \
+	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_SPEF=$(TIMING_DIR)/final.spef \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -no_splash -exit -threads $(FLOW_THREADS) \
+	  flow/final_timing.tcl > $(TIMING_DIR)/$${mode}_$$corner.rpt 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/$${mode}_$$corner.rpt; exit 1; }; \
+	  echo "$$mode $$corner: $$(grep '^worst slack' $(TIMING_DIR)/$${mode}_$$corner.rpt | tr '\n' ' ')"; \
+	done; done
+
+# Flow against sign-off for the worst endpoints of the last sign-off run
+SIGNOFF_TIMING ?= build/signoff/fluke_corr/timing
+
+correlation:
+	python3 scripts/layout/correlation.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_TIMING)
+
+# DEF copies of a stage's database, for the open tools and the checks
+$(FLOW_RESULTS)/%.odb.def: $(FLOW_RESULTS)/%.odb
+	$(FLOW_MAKE) $*.odb.def
 
 # Scripted registers outside their bit slice, on the routed layout by default.
 SLICE_DEF ?= $(FLOW_RESULTS)/6_final.def

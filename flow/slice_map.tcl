@@ -16,9 +16,12 @@ proc slice_of {name} {
     if {[regexp $words $name -> bit]} {
         return [list engine[expr {$bit / 32}] [expr {$bit % 32 / 8}]]
     }
-    if {[regexp {^u_engine\.u_(?:input|output)_transpose\.element\[(\d+)\]$} $name -> bit]} {
-        return [list engine[expr {$bit / 128}] [expr {$bit % 32 / 8}]]
-    }
+
+    # The transposers are left to the placer. Each element connects a word of
+    # one lane to a word of another, so no lane's slice suits it, and sliced
+    # by row they spread their crossbar over the whole band.
+
+    # operands, real and imaginary parts
     if {[regexp {^u_engine\.u_operand\.operand\[(\d+)\]$} $name -> bit]} {
         set part [expr {$bit % 34}]
         set row  [expr {$part < 17 ? $part * 2 / 17 : 2 + ($part - 17) * 2 / 17}]
@@ -66,8 +69,9 @@ proc slice_members {block} {
 }
 
 # The strip of each row of each slice, {x0 y0 x1 y1} in microns, sized to
-# hold the row's registers at 60% density. Registers are counted at the size
-# of SDFHx1, so that later sizing does not move a strip.
+# hold the row's registers at 40% density, which leaves the logic between
+# them room for its wires. Registers are counted at the size of SDFHx1, so
+# that later sizing does not move a strip.
 proc slice_boxes {block members} {
     set dbu  [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -76,7 +80,7 @@ proc slice_boxes {block members} {
     set site_width    [expr {double([$site getWidth]) / $dbu}]
     set core_y0       [expr {double([$core yMin]) / $dbu}]
     set register_area [expr {1.35 * 0.27}]
-    set density       0.6
+    set density       0.4
 
     foreach inst [$block getInsts] {
         if {[regexp {^(u_[a-z0-9_]+)[./]u_ram$} [$inst getName] -> owner]} {

@@ -24,7 +24,7 @@ endef
 
 ROUTED = LAYOUT_DEF=$(LAYOUT_FINAL).def LAYOUT_SPEF=$(LAYOUT_FINAL).spef
 
-.PHONY: layout-checks views
+.PHONY: layout-checks views pictures
 
 $(LAYOUT_FINAL).def $(LAYOUT_FINAL).spef $(LAYOUT_FINAL).v $(LAYOUT_FINAL).gds:
 	@echo "$@ is missing: the routed design comes from make finish"; exit 1
@@ -84,3 +84,20 @@ views: $(LAYOUT_FINAL).gds $(LAYOUT_FINAL).def $(LAYOUT_FINAL).v $(LAYOUT_FINAL)
 	done; \
 	[ -z "$$failed" ] || { echo "views FAIL:$$failed"; exit 1; }
 	$(PYTHON) $(LAYOUT_SCRIPTS)/check_views.py $(VIEWS_DIR)
+
+#-------------------------------------------------------------------------------
+# Placement and congestion pictures
+#-------------------------------------------------------------------------------
+# The placed design with SRAMs, halos and slice regions, then the overflow of
+# the first global route and of the last one before detailed routing.
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fluke_corr/base
+PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PICTURE_DIR  ?= runs
+
+pictures: $(FLOW_RESULTS)/3_place.odb.def $(FLOW_REPORTS)/congestion_post_repair_timing.rpt
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $< $(PICTURE_DIR)/placement.png --lef $(PICTURE_LEFS)
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $< $(PICTURE_DIR)/congestion_first.png --lef $(PICTURE_LEFS) \
+	  --congestion $(FLOW_REPORTS)/congestion.rpt
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $< $(PICTURE_DIR)/congestion.png --lef $(PICTURE_LEFS) \
+	  --congestion $(FLOW_REPORTS)/congestion_post_repair_timing.rpt
