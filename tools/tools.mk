@@ -19,5 +19,9 @@ $(SYNTH_NETLIST): tools/synth.tcl $(FLOW_SDC) $(RTL_FILES)
 #-------------------------------------------------------------------------------
 # Layout: laypnr runs every stage of the flow in place of openroad
 #-------------------------------------------------------------------------------
+# The routed layout gets one more repair on extracted wires, with laypnr's
+# own command for it, before fill.
 LAYOUT_EXE   := /usr/local/bin/laypnr
-LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_HOOKS := tools/route_eco.tcl
+LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) \
+	POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl)
