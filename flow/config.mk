@@ -59,8 +59,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_TCL)/slices.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
 
-# Repair keeps the port buffers as they are placed. The outputs drive the
-# chip's wire and 5 fF, where BUFx2 alone took 44 ps at SS on det_tvalid.
+# Ports are buffered with BUFx4f at placement. Repair sizes most of them
+# down later, but the port paths start from stronger drivers: in two pairs of
+# runs the worst one (rst_n to det_tvalid) gained 9 to 11 ps at SS.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4f_ASAP7_75t_R
 
 #-------------------------------------------------------------------------------
