@@ -29,7 +29,7 @@ cases:
 model:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --output build/model/cases
-	diff -r tests/cases build/model/cases
+	diff -r -x faults tests/cases build/model/cases
 	$(PYTHON) model/check_weak_return.py
 	$(PYTHON) model/bypass_faults.py
 
@@ -71,8 +71,10 @@ test ci: model unit function place early targets equivalence
 # Full sign-off from a clean checkout
 #-------------------------------------------------------------------------------
 # The command runs first, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed.
-signoff: finish
+# measure. Every step runs, and the target fails if any of them failed. The
+# floorplan and placement DEF files are made for the planted faults that read
+# them, since finish writes neither.
+signoff: floorplan place finish
 	status=0; \
 	$(SIGNOFF) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -82,6 +84,7 @@ own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xreset || status=1; \
+	$(MAKE) --no-print-directory gating || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(PYTHON) scripts/check_targets.py --routed --def $(FLOW_RESULTS)/6_final.def \
 	  --config flow/config.mk || status=1; \

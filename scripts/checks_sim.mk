@@ -1,5 +1,5 @@
 #===============================================================================
-# checks_sim.mk  Scan shift and four-state reset simulations
+# checks_sim.mk  Scan shift, reset and clock gating simulations
 #===============================================================================
 include tools/sim.mk
 
@@ -13,7 +13,7 @@ SIM_RTL        ?= $(shell python3 -c \
 	'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_SRAMS      := $(wildcard rtl/models/*.sv)
 
-.PHONY: scan-shift scan-table xreset xreset-rtl xreset-netlist
+.PHONY: scan-shift scan-table xreset xreset-rtl xreset-netlist gating
 
 #-------------------------------------------------------------------------------
 # Cell models
@@ -87,3 +87,39 @@ xreset-netlist: $(SIM_NETLIST) $(CELLS_OTHER)
 	  scripts/xreset/xreset_tb.sv +design=netlist > $(XRESET_NETLIST_LOG) 2>&1 \
 	  || { grep FAIL $(XRESET_NETLIST_LOG) || tail -20 $(XRESET_NETLIST_LOG); exit 1; }
 	grep -E '^(READ|SUMMARY|PASS)' $(XRESET_NETLIST_LOG)
+
+#-------------------------------------------------------------------------------
+# Clock gating on the RTL
+#-------------------------------------------------------------------------------
+# The top-level testbench runs once for each entry of design.json, with a
+# probe on every clock gate cell.
+GATING_DIR    := $(CHECKS_SIM_DIR)/gating
+GATING_TB     := tb/fluke_corr_tb.sv tb/gating/gating_pkg.sv tb/gating/gate_probe.sv \
+                 tb/gating/gating_monitor.sv tb/gating/fluke_corr_gating_tb.sv
+GATING_PERIOD  = $(shell python3 -c \
+	'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+gating:
+	mkdir -p $(GATING_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(GATING_DIR)/runs.txt
+	@runs=0; failed=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); \
+	  log=$(GATING_DIR)/run$$runs.log; \
+	  $(SIMULATE) --top fluke_corr_gating_tb $(SIM_RTL) $(SIM_SRAMS) $(CELLS_SEQ) $(GATING_TB) \
+	    $$args +period_ns=$(GATING_PERIOD) +gating_report > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
+	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \
+	    echo "pass  $$args: $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL  $$args: exit $$code, see $$log"; \
+	    grep -E '^(ERROR|%Error|GATING FAIL)|BENCH FAIL' $$log | head -8; \
+	  fi; \
+	done < $(GATING_DIR)/runs.txt; \
+	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then \
+	  echo "FAIL gating: $$failed of $$runs runs failed"; exit 1; \
+	fi; \
+	echo "PASS gating: $$runs runs"

@@ -155,3 +155,133 @@ load_ff = 5
 name    = "test_mode"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+#-------------------------------------------------------------------------------
+# Clock gating bench
+#-------------------------------------------------------------------------------
+# Probes are bound to the clock gate cells here, which the main testbench must
+# not do. This bench counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top       = "fluke_corr_gating_tb"
+files     = ["tb/fluke_corr_tb.sv", "tb/gating/gating_pkg.sv", "tb/gating/gate_probe.sv",
+             "tb/gating/gating_monitor.sv", "tb/gating/fluke_corr_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=integ1", "+test=integ256", "+test=weak_return",
+             "+test=neighbors", "+test=ties", "+test=bypass", "+test=framing",
+             "+test=code_reload", "+test=resets",
+             "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
+
+#-------------------------------------------------------------------------------
+# Planted faults of the project's own checks
+#-------------------------------------------------------------------------------
+# Faults on the routed layout run with --release only.
+[[fault]]
+name    = "error_flags_without_reset"
+patch   = "tests/cases/faults/regfile_errors_no_reset.patch"
+command = "make --no-print-directory xreset-rtl"
+says    = "FAIL xreset rtl"
+
+[[fault]]
+name    = "floorplan_under_utilization"
+build   = "tclsh tests/cases/faults/floorplan_taller.tcl build/flow/results/asap7/fluke_corr/base/2_floorplan.odb.def"
+command = "python3 scripts/layout/utilization.py build/flow/results/asap7/fluke_corr/base/2_floorplan.odb.def"
+says    = "FAIL  floorplan utilization"
+needs   = ["build/flow/results/asap7/fluke_corr/base/2_floorplan.odb.def"]
+
+[[fault]]
+name    = "detection_pin_on_south_edge"
+build   = "tclsh tests/cases/faults/pin_wrong_edge.tcl build/flow/results/asap7/fluke_corr/base/3_place.odb.def"
+command = "python3 scripts/check_targets.py --def build/flow/results/asap7/fluke_corr/base/3_place.odb.def --config flow/config.mk"
+says    = "pin det_tvalid on the S edge, expected N"
+needs   = ["build/flow/results/asap7/fluke_corr/base/3_place.odb.def"]
+
+[[fault]]
+name    = "code_store_off_row_grid"
+build   = "tclsh tests/cases/faults/macro_off_grid.tcl build/flow/results/asap7/fluke_corr/base/3_place.odb.def"
+command = "env LAYOUT_DEF=build/flow/results/asap7/fluke_corr/base/3_place.odb.def QT_QPA_PLATFORM=offscreen FLOW_HOME=/opt/orfs/flow openroad -no_splash -no_init -threads 2 -exit scripts/layout/check_placed.tcl"
+says    = "macro u_code_mem.u_ram off the placement grid"
+needs   = ["build/flow/results/asap7/fluke_corr/base/3_place.odb.def"]
+
+[[fault]]
+name    = "scan_register_left_out"
+build   = "tclsh tests/cases/faults/scan_skip_register.tcl build/flow/results/asap7/fluke_corr/base/6_final.v"
+command = "make --no-print-directory scan-shift"
+says    = "FAIL scan shift"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.v"]
+release = true
+
+[[fault]]
+name    = "ring_reset_synchronizer_open"
+build   = "tclsh tests/cases/faults/reset_sync_open.tcl build/flow/results/asap7/fluke_corr/base/6_final.v"
+command = "make --no-print-directory xreset-netlist"
+says    = "FAIL xreset netlist"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.v"]
+release = true
+
+[[fault]]
+name    = "cells_swapped_to_slvt"
+build   = "tclsh tests/cases/faults/slvt_swap.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "env LAYOUT_DEF=build/flow/results/asap7/fluke_corr/base/6_final.def QT_QPA_PLATFORM=offscreen FLOW_HOME=/opt/orfs/flow openroad -no_splash -no_init -threads 2 -exit scripts/layout/slvt_share.tcl"
+says    = "SLVT share FAIL"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true
+
+[[fault]]
+name    = "register_clock_pin_open"
+build   = "tclsh tests/cases/faults/clock_pin_open.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "env LAYOUT_DEF=build/flow/results/asap7/fluke_corr/base/6_final.def LAYOUT_SPEF=build/flow/results/asap7/fluke_corr/base/6_final.spef LAYOUT_CORNER=SS LAYOUT_SDC=constraints/func.sdc QT_QPA_PLATFORM=offscreen FLOW_HOME=/opt/orfs/flow openroad -no_splash -no_init -threads 2 -exit scripts/layout/clock_latency.tcl"
+says    = "clock latency check FAIL at SS"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def",
+           "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "accumulator_register_out_of_slice"
+build   = "tclsh tests/cases/faults/slice_register_moved.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "make --no-print-directory slice_check SLICE_DEF=build/flow/results/asap7/fluke_corr/base/6_final.def"
+says    = "registers checked, 1 outside their slice"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true
+
+[[fault]]
+name    = "routed_scan_input_open"
+build   = "tclsh tests/cases/faults/scan_pin_open.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "python3 scripts/check_targets.py --routed --def build/flow/results/asap7/fluke_corr/base/6_final.def --config flow/config.mk"
+says    = "does not reach scan_out"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true
+
+[[fault]]
+name    = "routed_gds_empty"
+build   = "tclsh tests/cases/faults/gds_empty.tcl build/flow/results/asap7/fluke_corr/base/6_final.gds"
+command = "make --no-print-directory views"
+says    = "fluke_corr.gds is missing or empty"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.gds",
+           "build/flow/results/asap7/fluke_corr/base/6_final.def",
+           "build/flow/results/asap7/fluke_corr/base/6_final.v",
+           "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "leaf_clock_buffers_weak"
+build   = "tclsh tests/cases/faults/clock_leaf_weak.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "env LAYOUT_DEF=build/flow/results/asap7/fluke_corr/base/6_final.def LAYOUT_SPEF=build/flow/results/asap7/fluke_corr/base/6_final.spef LAYOUT_CORNER=SS LAYOUT_SDC=constraints/func.sdc QT_QPA_PLATFORM=offscreen FLOW_HOME=/opt/orfs/flow openroad -no_splash -no_init -threads 2 -exit scripts/layout/clock_slew.tcl"
+says    = "clock slew check FAIL at SS func"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def",
+           "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "leaf_clock_buffer_on_port_net"
+build   = "tclsh tests/cases/faults/clock_leaf_on_root.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "env LAYOUT_DEF=build/flow/results/asap7/fluke_corr/base/6_final.def LAYOUT_SPEF=build/flow/results/asap7/fluke_corr/base/6_final.spef LAYOUT_CORNER=SS LAYOUT_SDC=constraints/func.sdc QT_QPA_PLATFORM=offscreen FLOW_HOME=/opt/orfs/flow openroad -no_splash -no_init -threads 2 -exit scripts/layout/clock_latency.tcl"
+says    = "core_clk register skew"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def",
+           "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "engine_gate_test_enable_high"
+patch   = "tests/cases/faults/engine_gate_test_enable_high.patch"
+command = "make gating"
+says    = "gated clock edge while the bank is idle"

@@ -46,7 +46,19 @@ def lef_pins(path):
     match = re.search(rf"^MACRO {TOP}\b(.*?)^END {TOP}", text, re.M | re.S)
     if not match:
         return None
-    return set(re.findall(r"^\s*PIN (\S+)", match.group(1), re.M))
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1[ \t]*$", match.group(1), re.M | re.S):
+        pins[name] = pin_shapes(body)
+    return pins
+
+
+# Rectangles on a layer inside the ports of one pin
+def pin_shapes(body):
+    shapes = 0
+    for port in re.findall(r"^\s*PORT\b(.*?)^\s*END\b", body, re.M | re.S):
+        for layer in re.split(r"^\s*LAYER\s+\S+[^;]*;", port, flags=re.M)[1:]:
+            shapes += len(re.findall(r"^\s*RECT\b[^;]*;", layer, re.M))
+    return shapes
 
 
 def liberty_pins(path):
@@ -75,9 +87,11 @@ def main():
 
     ports = netlist_ports(os.path.join(args.views, f"{TOP}.v"))
     print(f"{TOP}.v has {len(ports)} port bits")
-    readers = {f"{TOP}.lef": lef_pins, f"{TOP}_ss.lib": liberty_pins, f"{TOP}_ff.lib": liberty_pins}
-    for view, reader in readers.items():
-        pins = reader(os.path.join(args.views, view))
+    lef = lef_pins(os.path.join(args.views, f"{TOP}.lef"))
+    views = {f"{TOP}.lef": None if lef is None else set(lef)}
+    for view in (f"{TOP}_ss.lib", f"{TOP}_ff.lib"):
+        views[view] = liberty_pins(os.path.join(args.views, view))
+    for view, pins in views.items():
         if pins is None:
             failures.append(f"{view} holds no {TOP}")
             continue
@@ -85,6 +99,11 @@ def main():
         print(f"{view:<22} {len(pins & ports):>5} of {len(ports)} ports")
         if missing:
             failures.append(f"{view} lacks {len(missing)} ports, such as {', '.join(missing[:5])}")
+
+    shapeless = sorted(name for name, shapes in (lef or {}).items() if not shapes)
+    if shapeless:
+        failures.append(f"{TOP}.lef has {len(shapeless)} pins without a PORT shape, "
+                        f"such as {', '.join(shapeless[:5])}")
 
     for failure in failures:
         print(f"FAIL  {failure}")

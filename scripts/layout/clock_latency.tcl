@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 set corner   $::env(LAYOUT_CORNER)
 set failures 0
 
+# Tree limits
+set register_skew_limit_ps 60.0
+
+# Insertion delay is bounded at SS only, where the tree is slowest.
+set insertion_delay_limit_ps [expr {$corner eq "SS" ? 400.0 : ""}]
+
 #-------------------------------------------------------------------------------
 # Registers without a clock
 #-------------------------------------------------------------------------------
@@ -27,11 +33,13 @@ if {[llength $unclocked]} {
 #-------------------------------------------------------------------------------
 # Latency at the sinks
 #-------------------------------------------------------------------------------
-# Latency is the late arrival of the rising edge, derates included, and skew
-# is the spread of that arrival over the registers of one clock.
+# Latency is the late arrival of the rising edge, derates included. Skew is
+# the spread of that arrival over the registers of one clock, and insertion
+# delay its latest value at any register or SRAM.
 puts ""
-puts [format "%-9s %-6s %-7s %6s %6s %8s %8s %8s" \
+puts [format "%-9s %-6s %-9s %6s %7s %8s %8s %8s" \
           clock corner sinks count buffers min_ps max_ps skew_ps]
+set results {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set port [get_full_name [get_property $clock sources]]
@@ -51,24 +59,61 @@ foreach clock [all_clocks] {
         dict lappend arrivals $kind [get_property $pin arrival_max_rise]
     }
 
+    set skew    ""
+    set latency ""
     dict for {kind values} $arrivals {
         if {![llength $values]} continue
         set values [lsort -real $values]
         set low    [lindex $values 0]
         set high   [lindex $values end]
-        puts [format "%-9s %-6s %-7s %6d %6d %8.1f %8.1f %8.1f" $name $corner $kind \
+        puts [format "%-9s %-6s %-9s %6d %7d %8.1f %8.1f %8.1f" $name $corner $kind \
                   [llength $values] $buffers $low $high [expr {$high - $low}]]
+        if {$kind eq "registers"} {
+            set skew [expr {$high - $low}]
+        }
+        if {$latency eq "" || $high > $latency} {
+            set latency $high
+        }
     }
+
+    set problems {}
 
     # A tree of no buffers means the port drives its sinks directly.
     if {$buffers == 0} {
-        puts "  $name has no clock tree: no buffer or inverter behind $port"
+        lappend problems "$name has no clock tree: no buffer or inverter behind $port"
+    }
+    if {$skew eq ""} {
+        lappend problems "$name reaches no register"
+    } elseif {$skew > $register_skew_limit_ps} {
+        lappend problems [format "%s register skew %.1f ps over the %.0f ps limit" \
+                              $name $skew $register_skew_limit_ps]
+    }
+    if {$insertion_delay_limit_ps ne "" && $latency ne "" && $latency > $insertion_delay_limit_ps} {
+        lappend problems [format "%s insertion delay %.1f ps over the %.0f ps limit" \
+                              $name $latency $insertion_delay_limit_ps]
+    }
+    foreach problem $problems {
+        puts "  $problem"
+    }
+    if {[llength $problems]} {
         incr failures
     }
-    if {![llength [dict get $arrivals registers]]} {
-        puts "  $name reaches no register"
-        incr failures
-    }
+    lappend results [list $name $skew $latency [expr {[llength $problems] ? "FAIL" : "PASS"}]]
+}
+
+#-------------------------------------------------------------------------------
+# Result per clock
+#-------------------------------------------------------------------------------
+puts ""
+puts [format "%-9s %-6s %8s %11s %11s %14s  %s" \
+          clock corner skew_ps skew_limit latency_ps latency_limit result]
+foreach result $results {
+    lassign $result name skew latency verdict
+    puts [format "%-9s %-6s %8s %11.0f %11s %14s  %s" $name $corner \
+              [expr {$skew eq "" ? "none" : [format %.1f $skew]}] $register_skew_limit_ps \
+              [expr {$latency eq "" ? "none" : [format %.1f $latency]}] \
+              [expr {$insertion_delay_limit_ps eq "" ? "none" : [format %.0f $insertion_delay_limit_ps]}] \
+              $verdict]
 }
 
 if {$failures} {

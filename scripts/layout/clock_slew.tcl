@@ -20,7 +20,10 @@ set limits [dict create]
 foreach line [split $text "\n"] {
     set line [string trim $line]
     if {![string match set_max_transition* $line] || [string first -clock_path $line] < 0} continue
-    regexp {\s(-?[0-9.]+)(\s|$)} $line -> value
+    if {![regexp {\s(-?[0-9.]+)(\s|$)} $line -> value]} {
+        puts "clock-path transition limit not read from: $line"
+        exit 1
+    }
     if {[string first all_clocks $line] >= 0} {
         set names [lmap clock [all_clocks] {get_name $clock}]
     } else {
@@ -69,11 +72,14 @@ foreach clock [all_clocks] {
     if {[llength $over]} {
         incr failures
     }
+
+    # A clock without a limit fails, because a lost SDC line would otherwise pass unseen.
+    if {$limit eq ""} {
+        puts "  no clock-path transition limit for $name in $::env(LAYOUT_SDC)"
+        incr failures
+    }
 }
 
-if {![dict size $limits]} {
-    puts "$::env(LAYOUT_SDC) sets no clock-path transition limit, so the figures are reported only"
-}
 if {$failures} {
     puts "clock slew check FAIL at $corner $mode"
     exit 1
