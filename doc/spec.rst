@@ -18,14 +18,16 @@ FFT, multiplies the spectrum by the conjugated code spectrum at eight Doppler
 shifts, transforms each product back, accumulates the power of each lag over
 an integration of 1 to 256 periods and reports the peak of each pixel with
 its two neighboring lags. The bank is the flat ASAP7 macro ``fluke_corr``. It
-holds nine SRAM macros and about 50,000 placed cells and is timed at 1.0 GHz
-at SS (0.63 V, 100 C), with hold also closed at FF. A 257-bit feedthrough bus
+holds nine SRAM macros and is timed at 1.0 GHz at SS (0.63 V, 100 C), with
+hold also closed at FF. The plan estimated about 50,000 placed cells. The
+signed-off layout has 40,953 at four lanes (run signoff-6), and four lanes
+stand because two would double the length of each pass (below). A 257-bit feedthrough bus
 from the upstream banks crosses it with two register stages.
 
 The transform engine and the power lanes handle ``LANES`` = 4 complex points
 per cycle. One two-pixel code period must take at most 6,144 cycles on average
 in a sustained workload at full input rate. The parameter is fixed at 4 and no
-other value is built. Three lanes do not divide the four-point words, and two
+other value is built. Any other value stops elaboration with a message. Three lanes do not divide the four-point words, and two
 lanes would double the length of each pass, which by the budget of Section 4.3
 gives about 11,600 cycles a period.
 
@@ -426,8 +428,12 @@ The core clock enters at ``clk`` on the north edge. It drives the ungated
 registers directly, the engine datapath through the gate ``u_eng_cg``
 (``eng_clk``) and the power and accumulate lanes through ``u_lane_cg``
 (``lane_clk``). Each gate is an integrated clock gate whose test enable is
-``scan_en``, and its enable is a register on the ungated clock. The gates are
-open as the following table gives.
+``scan_en``. Its enable is formed from registers on the ungated clock (the
+engine's busy flag, the lanes' pass counter, the neighbor-read flag and the
+synchronized reset) through a few gates, and the gate's own latch holds it
+over the high phase of the clock, so a glitch of that logic never reaches the
+gated clock. The gates are open as the
+following table gives.
 
 ==============  =============================================================
 Gate            Open
@@ -439,12 +445,25 @@ Both            While the synchronized core reset is asserted, and while
                 ``scan_en`` is 1
 ==============  =============================================================
 
+In verification a gate is closed in a cycle in which its clock has no edge.
+With ``scan_en`` at 0, both gates must be closed from 8 cycles after a core
+reset, or after a read that returns STATUS.idle = 1, until the next write of
+1 to CTRL.enable, in every cycle that follows 64 cycles of ``det_tvalid``
+low. Both must have an edge in every cycle from the eighth cycle of a core
+reset.
+
 The ring clock enters at ``ring_clk`` on the north edge and has no gates.
 Three signals cross between the domains, each through a two-flop
 synchronizer: the access request (ring to core), the acknowledge (core to
 ring) and the synchronized core reset (core to ring). The address, write
 flag, write data, read data and status of an access need none, because the
 sending side holds them stable while its level is asserted.
+
+Each clock tree must keep its register skew within 60 ps at SS and FF, and
+its insertion delay within 400 ps at SS. Skew is the spread of the late
+arrival of the clock edge over the registers of one clock, and insertion
+delay is the latest arrival at a register or SRAM clock pin. The project's
+own clock check measures both on the routed layout.
 
 
 8 Resets
@@ -504,11 +523,13 @@ Reset                 Effect
 ======
 
 The design has full scan in 20 chains, stitched by location after the first
-global placement. The ring domain's flip-flops (about 100 to 150) form one
-chain on ``scan_in[19]`` and ``scan_out[19]``. The core's (about 6,000) form
-the other nineteen, balanced to within a few flip-flops. Each chain stays in
-one clock domain. The reset synchronizers' flip-flops are kept out of the
-chains, and no chain ends on a synchronizer's first stage.
+global placement. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 18 hold the core's flip-flops (about 6,000), balanced to within a
+few flip-flops, and shift on ``clk``. Chain 19 holds the ring domain's
+flip-flops and shifts on ``ring_clk``. The layout of run flow-4 has 82 of
+them. Each chain stays in one clock domain. The reset synchronizers'
+flip-flops are kept out of the chains, and no chain ends on a synchronizer's
+first stage.
 
 In mode ``shift`` both clocks run at 10 ns, ``scan_en`` = 1 opens both clock
 gates and ``test_mode`` = 1 bypasses the reset synchronizers. The kit's scan
@@ -593,6 +614,14 @@ The pipeline registers of the engine and the lanes are placed by script in
 bit slices, one slice per lane, ordered by bit from west to east, and the
 logic is placed around them. On the routed database no scripted register may
 lie outside its slice.
+
+The scripted registers are the engine's word registers, operands, butterfly
+terms and outputs, the multipliers' partial products and results, and each
+lane's pipeline and accumulator word (``flow/slice_map.tcl``). The input and
+output transposers are not scripted. Each of their elements connects a word
+of one lane to a word of another, so no single lane's slice suits it, and
+placed in the slices by row they spread the 4 x 4 word crossbar over the
+whole engine band, where the global route overflowed.
 
 
 11 Power Grid

@@ -24,6 +24,11 @@ signoff-3  8a32867  make signoff     +18.0     0         +9.3       79        0 
 flow-4     8dadea8  GDS (flow)       +0.5      0         +4.1       105       0          40,350  6,082
 signoff-4  8dadea8  sign-off, PASS   +42.0     0         +3.2       105       0 (drc)    40,350  5,940
 signoff-5  2084693  make signoff     +42.0     0         +3.2       105       0 (drc)    40,350  5,940
+grt-A*     481fadc  global route     -15.9     -52       +10.0      109       n/a        n/a     n/a
+grt-B*     481fadc  global route     -10.0     n/a       +10.0      5         n/a        n/a     n/a
+grt-D*     481fadc  global route     +14.3     n/a       n/a        4         n/a        n/a     n/a
+flow-5     ad6d58d  GDS (flow)       +12.0     0         +6.2       5         0          40,953  6,078
+signoff-6  830e565  sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
 =========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -31,7 +36,9 @@ placement slack of place-1 before the clock tree and hold repair. The
 overflow column counts the tracks by which gcell edges exceed the router's
 derated capacity after the last repair; on every such edge the global router
 reported free tracks, so no edge is short of real tracks. Hold of
-flow runs is after repair. Area is the standard-cell area, by the flow's
+flow runs is after repair. The global-route trials (grt-A to grt-E) ran on
+commit 481fadc with the trial's change uncommitted (marked \*), and their
+slack is the flow's at global route. Area is the standard-cell area, by the flow's
 report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs. Records of the runs that changed the design:
 
 - ``first_synthesis.rst``: the cell count and the lane count (syn-1, syn-2).
@@ -44,4 +51,13 @@ report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs.
   the sign-off of that layout, and its repeat (signoff-5) by ``make signoff``
   on a clean checkout.
 
-The layout picture ``layout.png`` is of flow-4.
+- ``signoff_6.rst``: the frozen outline, the scan chain numbering, the
+  correlation of the flow with sign-off, hold at FF, the global-route
+  congestion (trials grt-A to grt-E) and the worst paths of signoff-6.
+
+The layout picture ``layout.png`` is of flow-5, and ``placement.png``,
+``congestion.png`` and ``congestion_first.png`` show its placement and
+global-route overflow (``congestion_flow4.png`` that of flow-4). Flow slack
+of flow-5 is the final report's, on OpenROAD's extraction (``make timing``);
+its worst setup and hold are port paths that the flow's timer reads
+pessimistically (``runs/signoff_6.rst``, Section 3).

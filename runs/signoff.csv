@@ -1,15 +1,15 @@
 name,figure,value
 fluke_corr,bench_period_cycles,5683
-fluke_corr,cell_area_um2,5940.36
+fluke_corr,cell_area_um2,5936.19
 fluke_corr,core_area_um2,29863
 fluke_corr,die_area_um2,31418.3
 fluke_corr,excepted_endpoints,1058
 fluke_corr,exceptions,20
-fluke_corr,hold_slack_ns,0.003193
+fluke_corr,hold_slack_ns,0.011413
 fluke_corr,max_delays_ns,1
 fluke_corr,period_ns,1
-fluke_corr,power_mw,63.896
-fluke_corr,setup_slack_ns,0.042001
+fluke_corr,power_mw,63.4436
+fluke_corr,setup_slack_ns,0.022228
 fluke_corr,synth_cells,32279
 fluke_corr,timed_endpoints,29072
-fluke_corr,wire_length_um,507200
+fluke_corr,wire_length_um,487639
