@@ -6,8 +6,10 @@
 source [file join [file dirname [info script]] slice_map.tcl]
 
 if {[info exists ::env(SLICE_DB)]} {
-    read_db $::env(SLICE_DB)
+    set source $::env(SLICE_DB)
+    read_db $source
 } else {
+    set source $::env(SLICE_DEF)
     set platform $::env(FLOW_HOME)/platforms/asap7
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
@@ -16,7 +18,7 @@ if {[info exists ::env(SLICE_DB)]} {
     foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
         read_lef $platform/lef/$macro.lef
     }
-    read_def $::env(SLICE_DEF)
+    read_def $source
 }
 
 set block   [ord::get_db_block]
@@ -24,6 +26,9 @@ set dbu     [$block getDbUnitsPerMicron]
 set members [slice_members $block]
 set boxes   [slice_boxes $block $members]
 
+puts "slices: [$block getName] from $source"
+
+# Each register outside its strip, with its box and the strip's, in um
 set checked 0
 set outside 0
 dict for {slice insts} $members {
@@ -34,8 +39,11 @@ dict for {slice insts} $members {
         if {[$box xMin] < round($x0 * $dbu) || [$box xMax] > round($x1 * $dbu) ||
             [$box yMin] < round($y0 * $dbu) || [$box yMax] > round($y1 * $dbu)} {
             incr outside
-            puts [format "outside %s row %d: %s at %.3f %.3f" {*}$slice [$inst getName] \
-                      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+            set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {double($value) / $dbu}
+            }]
+            puts [format "outside %s row %d: %s at %.3f %.3f %.3f %.3f, slice %.3f %.3f %.3f %.3f" \
+                      {*}$slice [$inst getName] {*}$corners $x0 $y0 $x1 $y1]
         }
     }
 }

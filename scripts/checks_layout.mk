@@ -62,28 +62,42 @@ layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(LAYOUT_FINAL).spef
 #-------------------------------------------------------------------------------
 # Hand-off views
 #-------------------------------------------------------------------------------
+# The kit has one set of extraction rules, which serves every corner, so one
+# SPEF goes with both timing views. It is the final extraction that sign-off
+# also reads. The router's own SPEF reads about 15% more capacitance per net
+# and is not handed over.
+VIEWS_SPEF := $(TIMING_DIR)/final.spef
+VIEWS_SDC  := $(VIEWS_DIR)/run/func_model.sdc
+
+# Only a missing extraction is made here. Its date is not compared with the
+# DEF, because the planted faults rewrite the DEF in place. The check holds
+# the SPEF to the netlist instead.
+$(VIEWS_SPEF):
+	$(MAKE) --no-print-directory timing
+
 # The timing views are written one corner a session, from a copy of the
 # functional constraints without the input driving cell, which would
-# otherwise be counted into every arc of the model.
-views: $(LAYOUT_FINAL).gds $(LAYOUT_FINAL).def $(LAYOUT_FINAL).v $(LAYOUT_FINAL).spef
+# otherwise be counted into every arc of the model. The check holds every
+# view to the routed DEF.
+views: $(LAYOUT_FINAL).gds $(LAYOUT_FINAL).def $(LAYOUT_FINAL).v | $(VIEWS_SPEF)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/slices $(VIEWS_DIR)/run
-	cp $(LAYOUT_FINAL).gds  $(VIEWS_DIR)/fluke_corr.gds
-	cp $(LAYOUT_FINAL).v    $(VIEWS_DIR)/fluke_corr.v
-	cp $(LAYOUT_FINAL).spef $(VIEWS_DIR)/fluke_corr.spef
+	cp $(LAYOUT_FINAL).gds $(VIEWS_DIR)/fluke_corr.gds
+	cp $(LAYOUT_FINAL).v   $(VIEWS_DIR)/fluke_corr.v
+	cp $(VIEWS_SPEF)       $(VIEWS_DIR)/fluke_corr.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/sdc/
 	cp flow/slices.tcl flow/slice_map.tcl $(VIEWS_DIR)/slices/
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/run/func_model.sdc
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_SDC)
 	@failed=""; \
 	$(call layout_step,$(VIEWS_DIR)/run/abstract,LAYOUT_DEF=$(LAYOUT_FINAL).def \
 	  VIEW_LEF=$(VIEWS_DIR)/fluke_corr.lef,write_abstract.tcl); \
 	for corner in SS FF; do \
-	  $(call layout_step,$(VIEWS_DIR)/run/liberty_$$corner,$(ROUTED) LAYOUT_CORNER=$$corner \
-	    LAYOUT_SDC=$(VIEWS_DIR)/run/func_model.sdc \
+	  $(call layout_step,$(VIEWS_DIR)/run/liberty_$$corner,LAYOUT_DEF=$(LAYOUT_FINAL).def \
+	    LAYOUT_SPEF=$(VIEWS_SPEF) LAYOUT_CORNER=$$corner LAYOUT_SDC=$(VIEWS_SDC) \
 	    VIEW_LIBERTY=$(VIEWS_DIR)/fluke_corr_$$(echo $$corner | tr A-Z a-z).lib,write_liberty.tcl); \
 	done; \
 	[ -z "$$failed" ] || { echo "views FAIL:$$failed"; exit 1; }
-	$(PYTHON) $(LAYOUT_SCRIPTS)/check_views.py $(VIEWS_DIR)
+	$(PYTHON) $(LAYOUT_SCRIPTS)/check_views.py $(VIEWS_DIR) --def $(LAYOUT_FINAL).def --sdc $(VIEWS_SDC)
 
 #-------------------------------------------------------------------------------
 # Placement and congestion pictures

@@ -259,7 +259,7 @@ says    = "fluke_corr.gds is missing or empty"
 needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.gds",
            "build/flow/results/asap7/fluke_corr/base/6_final.def",
            "build/flow/results/asap7/fluke_corr/base/6_final.v",
-           "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
+           "build/flow/timing/final.spef"]
 release = true
 
 [[fault]]
