@@ -13,47 +13,170 @@ FLUKE-CORR Integration Notes
 =======
 
 FLUKE-CORR is a flat ASAP7 hard macro, the correlator bank of two pixels, and
-the receiver chip places sixteen of them. The outline is fixed from the
+the receiver chip places sixteen of them. The outline was fixed from the
 measured area at RTL freeze. The figures of the following table are measured
-on the signed-off layout.
+on the routed layout of run flow-5, which was signed off as run signoff-6.
 
 ================  ========================================================
 Item              Value
 ================  ========================================================
 Shape             Rectangle of 1.6 to 1, long side east to west
-Die and core      224.2 x 140.1 um die, 219.9 x 135.8 um core, measured
-Utilization       53% of the core by cells and macros
+Die               224.208 x 140.130 um
+Core              219.888 x 135.810 um, 2.16 um inside the die on every
+                  side
+Utilization       53.2% of the core at the floorplan and 55.7% after
+                  routing, by cells, taps and macros
 Macros            Nine, all inside the core, in R0 or MY
 Routing layers    Signals on M1 to M7, power on M8 and M9
 ================  ========================================================
 
-The signal pins lie on the edges given in the following table. The
-feedthrough pins are on M6 within the height of the south macro row, and the
-other layers are given by the LEF.
+1.1 Pins
+--------
 
-======  ========================================================  ====
-Edge    Ports                                                     Pins
-======  ========================================================  ====
-West    ``smp_tdata``, ``smp_tvalid``, ``smp_tlast``,             357
-        ``smp_tid``, ``smp_tready``, ``ft_in``
-East    ``ft_out``                                                257
-North   ``det_tdata``, ``det_tvalid``, ``det_tready``,            152
-        ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``,
-        ``ring_out_valid``, ``clk``, ``ring_clk``, ``rst_n``,
-        ``ring_rst_n``
-South   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``     42
-======  ========================================================  ====
+The signal pins lie on the edges as the following table gives. A position is
+the center of a pin along its edge (y on the west and east edges, x on the
+north and south edges), in um from the lower left corner of the block. The
+table is the output of ``scripts/pin_table.py`` on the routed DEF of run
+flow-5, and the script gives the same table from the LEF abstract.
+
+=====  ==================  =====  ====  ==================
+Edge   Port                Layer  Pins  Position (um)
+=====  ==================  =====  ====  ==================
+West   ``ft_in``           M6     257   6.288 to 82.000
+West   ``smp_tdata``       M4     96    88.236 to 97.356
+West   ``smp_tlast``       M4     1     123.756
+West   ``smp_tvalid``      M4     1     125.676
+West   ``smp_tid``         M4     1     125.772
+West   ``smp_tready``      M4     1     131.340
+East   ``ft_out``          M6     257   6.288 to 82.000
+North  ``rst_n``           M5     1     43.596
+North  ``ring_clk``        M5     1     44.460
+North  ``ring_rst_n``      M5     1     44.556
+North  ``ring_out_valid``  M5     1     44.652
+North  ``ring_out_data``   M5     8     44.748 to 45.420
+North  ``ring_in_valid``   M5     1     45.516
+North  ``ring_in_data``    M5     8     45.612 to 46.284
+North  ``clk``             M5     1     113.772
+North  ``det_tdata``       M5     128   156.492 to 181.068
+North  ``det_tvalid``      M5     1     162.348
+North  ``det_tready``      M5     1     166.092
+South  ``scan_in``         M5     20    0.780 to 223.404
+South  ``test_mode``       M5     1     44.460
+South  ``scan_en``         M5     1     111.084
+South  ``scan_out``        M5     20    116.460 to 124.908
+=====  ==================  =====  ====  ==================
+
+``ft_out[i]`` lies at the same height as ``ft_in[i]``, so the feedthrough
+from one bank to the next runs as straight M6 wires. The sample pins share
+the west edge with ``ft_in``, so neighboring banks cannot abut, and the
+channel between them also carries the sample stream.
+
+1.2 Keep-outs
+-------------
+
+The core lies 2.16 um inside the die edge on every side. That margin holds
+the pins and the wires that leave them, but no cells and no part of the
+grid. The LEF obstructs M1 to M9 over the whole outline, so the chip routes
+nothing across the block and reaches every pin from outside the outline on
+the pin's own layer. Outside each edge that carries pins, the chip keeps
+room for those wires. The 2 um halos around the SRAMs lie inside the core
+and concern the block alone.
 
 
-2 Clocks
-========
+2 Clocks and Port Timing
+========================
+
+2.1 Clocks
+----------
 
 ``clk`` and ``ring_clk`` enter on the north edge and are asynchronous to each
 other, so the chip needs no phase relation between them. In mode ``func``
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz. In mode ``shift`` both
 run at 100 MHz. The block's timing assumes 30 ps of setup and 8 ps of hold
-uncertainty on both clocks. Its clock insertion delays are in the Liberty
-views, and the chip's tree balances the bank's clock pins to them.
+uncertainty on both clocks.
+
+2.2 Insertion Delay and Skew
+----------------------------
+
+The clock arrival at the bank's registers, counted from the rising edge at
+the clock pin, is given in the following table. The Liberty range is the
+clock tree path of the views of run flow-5, with an ideal edge at the pin.
+The register range and skew come from the block's own clock check on the
+layout of run flow-5, with the driving cell and the late derate of the
+block's constraints. The mean arrival is the one that sign-off reports in
+run signoff-6. The figures differ by method, and the chip's timing uses the
+Liberty views.
+
+============  ======  ==============  ==============  =========  ==================
+Clock pin     Corner  Liberty (ps)    Registers (ps)  Skew (ps)  Sign-off mean (ps)
+============  ======  ==============  ==============  =========  ==================
+``clk``       SS      240.4 to 284.1  278.4 to 311.9  33.5       268.5
+``clk``       FF      126.9 to 161.1  147.8 to 173.5  25.7       145.0
+``ring_clk``  SS      52.4 to 58.5    88.8 to 90.2    1.3        79.8
+``ring_clk``  FF      29.9 to 33.4    45.6 to 47.0    1.4        41.8
+============  ======  ==============  ==============  =========  ==================
+
+Each bank's clock pins are sinks of the chip's trees with an insertion delay
+of their own, which the Liberty views carry. The chip's tree must deliver
+the edge to each bank's ``clk`` pin earlier, by that delay, than to the
+chip's registers that exchange data with the bank, so that the registers on
+both sides see the edge together. The sixteen banks have the same delay, so
+their ``clk`` pins are balanced to one another, and the skew between two
+neighboring banks counts against the feedthrough (Section 4). ``ring_clk``
+is treated in the same way for the ring (Section 5) and for chain 19.
+
+2.3 Port Timing
+---------------
+
+The port timing of the views of run flow-5 is given by interface in the two
+following tables, which ``scripts/layout/port_timing.py`` prints from the two
+Liberty views together with the Liberty range of Section 2.2 and the
+allowances of Sections 4, 5 and 7. Each figure is the worst over the ports of
+the row and over the rising and falling data edge. Every figure is counted
+from the edge at the bank's clock pin, so it already contains the insertion
+delay of Section 2.2. A negative setup time means that the data may arrive
+after the edge at the pin. The input constraints are the following.
+
+==============================  ========  ========  ========  ========  ========
+Ports                           Clock     Setup SS  Hold SS   Setup FF  Hold FF
+==============================  ========  ========  ========  ========  ========
+``smp_tdata``                   clk       -16.8 ps  118.7 ps  -39.5 ps  89.3 ps
+``smp_tvalid``, ``smp_tlast``,  clk       166.9 ps  129.5 ps  86.1 ps   83.9 ps
+``smp_tid``
+``det_tready``                  clk       31.6 ps   140.9 ps  25.8 ps   74.6 ps
+``ft_in``                       clk       -29.0 ps  135.0 ps  -43.7 ps  92.6 ps
+``ring_in_data``,               ring_clk  491.6 ps  -3.1 ps   241.6 ps  4.2 ps
+``ring_in_valid``
+``scan_in[18:0]``               clk       52.8 ps   180.4 ps  23.7 ps   96.4 ps
+``scan_in[19]``                 ring_clk  144.9 ps  -89.4 ps  61.4 ps   -36.2 ps
+==============================  ========  ========  ========  ========  ========
+
+Most hold times are large because they are counted from the pin. A chip
+register that is balanced to the bank launches about one insertion delay
+after the edge at the bank's pin, and that delay covers them.
+
+The clock-to-output delays are given at a load of 5 fF, which the block's
+own constraints assume, in the following table. The Liberty views hold the
+full tables up to 92 fF, and the chip times them at its own loads. The
+longest delay is taken at SS and FF, and the shortest at FF.
+
+=============================  ========  ==========  ==========  ===========
+Ports                          Clock     Longest SS  Longest FF  Shortest FF
+=============================  ========  ==========  ==========  ===========
+``smp_tready``                 clk       574.3 ps    311.2 ps    306.6 ps
+``det_tdata``, ``det_tvalid``  clk       497.7 ps    256.7 ps    211.3 ps
+``ft_out``                     clk       480.9 ps    242.0 ps    207.9 ps
+``ring_out_data``,             ring_clk  227.9 ps    108.8 ps    100.7 ps
+``ring_out_valid``
+``scan_out[18:0]``             clk       600.2 ps    305.3 ps    219.5 ps
+``scan_out[19]``               ring_clk  362.5 ps    183.7 ps    181.3 ps
+=============================  ========  ==========  ==========  ===========
+
+``smp_tready`` also depends on ``smp_tid`` within the cycle, because it is 0
+only for a beat of a pixel that has no free half. The views carry that path
+as an arc from ``smp_tid`` to ``smp_tready`` of at most 90.6 ps at SS and
+53.2 ps at FF, so the chip must time the path from the sample source
+through the bank and back.
 
 
 3 Resets
@@ -76,6 +199,12 @@ reach all nodes of the ring together, because the ring has no start marker
 and a packet cut at one node would leave the nodes after it out of step.
 With ``test_mode`` = 1 each reset pin acts on its registers directly.
 
+``rst_n`` also forces ``smp_tready`` and ``det_tvalid`` low without a
+register. The views of run flow-5 carry these paths as arcs of at most
+151.4 ps at SS and 82.2 ps at FF. Each reset pin also has a setup arc into
+its synchronizer and no hold arc, because the synchronizers take the reset
+at any time.
+
 
 4 Feedthrough
 =============
@@ -89,6 +218,27 @@ outside the block. Two banks' shares of 520 ps inside do not fit one cycle
 together, so the path from one bank to the next is timed with the Liberty
 views, in which the port paths are short.
 
+The path from ``ft_out`` of one bank to ``ft_in`` of the next is timed as the
+following table gives, from the figures of Section 2.3 (run flow-5). The
+allowance is what remains for the chip's wire delay and the skew between the
+two banks' ``clk`` pins, before the chip's own derates.
+
+=====  ======  ======================  ======================  =========
+Check  Corner  ``ft_out`` of bank k    ``ft_in`` of bank k+1   Allowance
+=====  ======  ======================  ======================  =========
+Setup  SS      480.9 ps, longest       -29.0 ps setup          518.1 ps
+Hold   FF      207.9 ps, shortest      92.6 ps hold            107.3 ps
+=====  ======  ======================  ======================  =========
+
+The setup allowance is the period less 30 ps of uncertainty, the
+clock-to-output and the setup time. It bounds the wire delay plus the
+lateness of bank k's clock against that of bank k+1. The hold allowance is
+the clock-to-output less the hold time and 8 ps of uncertainty. It bounds
+the lateness of bank k+1's clock less the wire delay.
+
+The chip repeats both checks with its own wire and load, since the figures
+are taken at 5 fF.
+
 
 5 Register Ring
 ===============
@@ -101,45 +251,105 @@ ring order. Each node delays a passing packet by about two ring cycles, and
 the master keeps one request on the ring at a time. The packet format is
 given in the FLUKE-CORR Interface Specification, Section 5.
 
+From one bank's ``ring_out`` to the next bank's ``ring_in``, the views of
+run flow-5 leave 9.25 ns at SS for the wire and the skew of ``ring_clk``
+between the two banks, and a hold margin of 88.5 ps at FF.
+
 
 6 Power
 =======
 
 The supply pins VDD and VSS are the block's straps on M9, and the chip's grid
-connects to them from above. M8 and M9 inside the block carry only power. The
-block holds its static IR drop within 3% on each rail, measured from its M9
-pins at the typical corner. The chip's drop down to those pins adds to
-it, so the chip's budget must leave the block its 3%. The analysis assumes
-3 mW for each 256 x 128 macro, 4 mW for the 64 x 256 macro and 2 mW for each
-128 x 64 macro, and these are estimates, because the macro views are
-typical-only stand-ins.
+connects to them from above. M8 and M9 inside the block carry only power.
+The straps lie as the following table gives, which ``scripts/pin_table.py``
+prints with the pin table from the routed DEF of run flow-5. A position is
+the center of a strap in x.
+
+===  ======  ==========  ==========  =================  ================
+Net  Straps  Width (um)  Pitch (um)  Centers in x (um)  Extent in y (um)
+===  ======  ==========  ==========  =================  ================
+VDD  10      1.60        21.60       6.76 to 201.16     2.151 to 137.979
+VSS  11      1.60        21.60       4.16 to 220.16     2.151 to 137.979
+===  ======  ==========  ==========  =================  ================
+
+The power of the sustained workload at 1.0 GHz and the typical corner, from
+sign-off in run signoff-6, is given in the following table. The analysis
+adds 3 mW for each 256 x 128 macro, 4 mW for the 64 x 256 macro and 2 mW
+for each 128 x 64 macro (26 mW in all) to what the SRAM views give. The
+SRAM figures are estimates, because the macro views are typical-only
+stand-ins, and the activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+==============================  ==========
+Item                            Power (mW)
+==============================  ==========
+Internal                        28.34
+Switching                       7.90
+Leakage                         1.21
+Assumed SRAM power              26.00
+Total                           63.44
+==============================  ==========
+
+The first three rows cover the cells and the SRAM views together. By group,
+the SRAMs take 47.48 mW (21.48 mW from their views and the assumed 26 mW),
+the clock tree 2.08 mW, the other sequential cells 6.29 mW and the
+combinational cells 7.59 mW.
+
+The block holds its static IR drop within 3% on each rail, measured from its
+M9 pins at the typical corner. The drop of each rail in run signoff-6 is
+given in the following table, and it is an estimate, since it rests on the
+macro powers above.
+
+====  ===============  ==============  ==============
+Rail  Worst drop (mV)  Worst drop (%)  Mean drop (mV)
+====  ===============  ==============  ==============
+VDD   8.70             1.24            0.83
+VSS   8.18             1.17            0.65
+====  ===============  ==============  ==============
+
+The chip's drop down to the block's pins adds to these figures, so the
+chip's budget must leave the block its 3%.
 
 
 7 Scan
 ======
 
 The block has full scan in 20 chains from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 18 hold the core's flip-flops, about 6,000 in all and balanced to
-within a few flip-flops, and shift on ``clk``. Chain 19 holds the ring
-domain's, about 100 to 150, and shifts on ``ring_clk``. Shift is the mode
-with ``scan_en`` = 1 and ``test_mode`` = 1, at 100 MHz on both clocks. In
+In the routed netlist of run flow-5, chains 0 to 18 hold the core's
+flip-flops, 334 or 335 each, and shift on ``clk``. Chain 19 holds the ring
+domain's 82 and shifts on ``ring_clk``. Shift is the mode with
+``scan_en`` = 1 and ``test_mode`` = 1, at 100 MHz on both clocks. In
 functional operation both pins are 0. ``scan_en`` opens the clock gates and
 ``test_mode`` takes the resets straight from their pins.
 
 The kit's scan flip-flops have only an inverted output, so each stage of a
 chain inverts the shifted data, and pattern generation must count the
-inversions of each chain from the scan-inserted netlist. Only the shift mode
-is timed, so capture cycles run at the shift rate.
+inversions of each chain from the scan-inserted netlist.
+
+Of the test modes only shift is timed, at SS, TT and FF in run signoff-6.
+Capture at speed is not timed, so capture cycles must run at the shift
+rate. The scan arcs of the views (Section 2.3) belong to the same registers
+and clock trees in both modes, and they serve the chip's shift timing.
+Where the chip joins the chains of two banks, the views of run flow-5 leave
+115.1 ps of hold margin at FF for the skew less the wire, and setup is far
+from critical at 100 MHz.
+
+The chains of the routed netlist are listed in the following table, which
+``make scan-table`` generates from that netlist. The clock of each register
+is traced to its port through the clock tree. The output is inverted where
+``scan_out[i]`` returns the complement of ``scan_in[i]``, counting every
+stage and any inverter on the path. The first register is the one next to
+``scan_in[i]``.
+
+.. include:: scan_chains.rst
 
 
 8 Hand-off Views
 ================
 
-Every view is built into ``build/views/`` from a clean checkout by
-``make views`` (after ``make finish``, or as the last step of ``make
-signoff``), which also checks that the LEF and both Liberty files carry all
-808 port bits. The views are not committed. The files are listed in the
-following table.
+Every view is built into ``build/views/`` by ``make views`` after ``make
+finish``, or as the last step of ``make signoff``. The views are not
+committed. The files are listed in the following table.
 
 =====================  ========================================
 File                   Content
@@ -150,8 +360,8 @@ File                   Content
 ``fluke_corr_ss.lib``  Timing view at SS (0.63 V, 100 C)
 ``fluke_corr_ff.lib``  Timing view at FF (0.77 V, 0 C)
 ``fluke_corr.v``       Routed, scan-inserted Verilog netlist
-``fluke_corr.spef``    Parasitics extracted from the routed
-                       layout
+``fluke_corr.spef``    Parasitics of the routed layout from the
+                       kit's extraction rules, for every corner
 ``sdc/``               Constraints of the modes ``func`` and
                        ``shift``
 ``slices/``            Bit-slice placement script of the engine
@@ -159,5 +369,50 @@ File                   Content
 =====================  ========================================
 
 Each Liberty view is written in a session of its own with only its corner
-loaded, from the functional SDC without its driving cells, so that the fast
-view keeps the fast clock-to-output. The views time the functional mode only.
+loaded, from the functional constraints without the driving cell of the
+inputs. ``scan_en`` and ``test_mode`` have no arcs in the Liberty views,
+because the functional constraints hold them at 0. The SPEF is the final
+extraction with the kit's rules, which sign-off also reads. The kit has one
+set of rules for every corner, so one SPEF serves both timing views.
+
+``make views`` then holds each view to the routed DEF with
+``scripts/layout/check_views.py``, which fails unless the following holds:
+
+- The LEF size equals the die, and every port of the netlist is a LEF pin on
+  the edge and layer and at the position (within 5 nm) that the DEF gives it.
+- The LEF pins VDD and VSS carry exactly the M9 straps of the DEF's supply
+  nets.
+- Both Liberty views time every signal port against a clock or through a
+  combinational arc, and give the minimum and maximum insertion delay of
+  ``clk`` and ``ring_clk``.
+- The SPEF has a net for every net of the netlist with two or more pins, and
+  names no net or instance that the netlist lacks.
+- Every instance of the netlist is a DEF component of the same cell, and the
+  top cell of the GDS spans the die.
+
+8.1 Bit-Slice Check
+-------------------
+
+The registers that the slice script places can be checked on any routed
+layout of the bank with ``make slice_check SLICE_DEF=FILE``, where FILE is
+the routed DEF. Without ``SLICE_DEF`` the check reads
+``build/flow/results/asap7/fluke_corr/base/6_final.def``. It runs
+``flow/slices_check.tcl`` in OpenROAD, reads the platform's LEF files and the
+DEF, and derives the strip of every slice row from ``flow/slice_map.tcl`` and
+the SRAM positions of that layout. A database of the router must first be
+written out as DEF. A database written by OpenROAD itself can be given as
+``SLICE_DB=FILE`` in place of the DEF, with ``openroad -exit
+flow/slices_check.tcl`` and ``FLOW_HOME`` set.
+
+Every register outside its strip is printed on one line with its slice and
+row, its instance name, its own box and the strip's box (x0 y0 x1 y1 in um).
+The following line is an example.
+
+.. code-block:: text
+
+   outside lane0 row 0: u_lane0.word_q\[0\]$_DFFE_PP_ at 111.726 29.430 113.076 29.700, slice 111.006 1.890 115.326 28.080
+
+The last line gives the count of registers checked and of those outside
+their slice, which reads ``slices: 2764 registers checked, 0 outside their
+slice`` on the routed DEF of run flow-5. The check exits 1 when any register
+is outside its slice or when the layout holds no scripted register.
