@@ -15,8 +15,8 @@ change moved the outline and every pin and macro with it. ``flow/die.tcl``
 now sets the die to 224.208 x 140.130 um and the core 2.16 um inside, the
 outline of RTL freeze, and stops with FLW-900 when cells, taps and macros
 need more than 56% of the core. The derivation from 53% at 1.6 to 1 stays
-in the specification, Section 10.1. flow-5 measured 53.0% at the floorplan,
-and sign-off reads a die of 31,418 um2 against the goal of 31,500.
+in the specification, Section 10.1. flow-5 measured 53.2% at the floorplan
+(own utilization check), and sign-off reads a die of 31,418 um2 against the goal of 31,500.
 
 2 Scan chain numbering
 ======================
@@ -255,11 +255,11 @@ Cell area                          5,940 um2       5,936 um2
 Utilization, routed                55.7%           55.7%
 SLVT share of cells                14.3%           8.2%
 Registers in slices                3,788           2,764
-Global-route overflow, last         105             5
-Mutants, all and control           90% / 85%      93% / 85%
+Global-route overflow, last        105             5
+Mutants, all and control           90% / 85%       93% / 85%
 =================================  ==============  ==============
 
-Setup fell from +42.0 to +22.2 ps on the multipliers, where flow-4 had more
-margin by chance of placement. It remains met with the same uncertainty
-and derates. The mutant figure of 93% counts the gating bench; the main
+Setup fell from +42.0 to +22.2 ps and is now bound by the multipliers,
+which had +53.8 ps on flow-4, where the port path from ``rst_n`` bound it.
+It remains met with the same uncertainty and derates. The mutant figure of 93% counts the gating bench; the main
 bench alone reaches 90%, which is what a release counts.
