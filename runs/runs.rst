@@ -29,6 +29,9 @@ grt-B*     481fadc  global route     -10.0     n/a       +10.0      5         n/
 grt-D*     481fadc  global route     +14.3     n/a       n/a        4         n/a        n/a     n/a
 flow-5     ad6d58d  GDS (flow)       +12.0     0         +6.2       5         0          40,953  6,078
 signoff-6  830e565  sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+signoff-7  89c38bf  make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+release-1  54f42ed  sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+signoff-8  54f42ed  make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
 =========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -53,7 +56,10 @@ report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs.
 
 - ``signoff_6.rst``: the frozen outline, the scan chain numbering, the
   correlation of the flow with sign-off, hold at FF, the global-route
-  congestion (trials grt-A to grt-E) and the worst paths of signoff-6.
+  congestion (trials grt-A to grt-E), the worst paths of signoff-6, and its
+  repeat (signoff-7) by ``make signoff`` on a clean checkout.
+- ``release_1.rst``: release 1.0 (commit 54f42ed), the release bars
+  (release-1, ``--release``), its clean rebuild (signoff-8) and CI.
 
 The layout picture ``layout.png`` is of flow-5, and ``placement.png``,
 ``congestion.png`` and ``congestion_first.png`` show its placement and

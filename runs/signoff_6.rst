@@ -263,3 +263,24 @@ Setup fell from +42.0 to +22.2 ps and is now bound by the multipliers,
 which had +53.8 ps on flow-4, where the port path from ``rst_n`` bound it.
 It remains met with the same uncertainty and derates. The mutant figure of 93% counts the gating bench; the main
 bench alone reaches 90%, which is what a release counts.
+
+9 Repeat from a clean checkout (signoff-7)
+==========================================
+
+``make signoff`` on a clean checkout of commit 89c38bf, with an empty build
+folder, rebuilt the design from the RTL and ran the sign-off and the own
+checks in 36 minutes. Every figure equals signoff-6, and the record check
+passed against the renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 78 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fluke_corr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS scan shift: 20 chains, 1101 shift cycles, clk at 10.0 ns, ring_clk at 20.0 ns on chain 19
+   PASS xreset rtl
+   PASS xreset netlist
+   PASS gating: 11 runs
+   layout checks PASS
+   TARGETS PASS
+   views PASS
