@@ -524,12 +524,12 @@ Reset                 Effect
 
 The design has full scan in 20 chains, stitched by location after the first
 global placement. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 18 hold the core's flip-flops (about 6,000), balanced to within a
-few flip-flops, and shift on ``clk``. Chain 19 holds the ring domain's
-flip-flops and shifts on ``ring_clk``. The layout of run flow-4 has 82 of
-them. Each chain stays in one clock domain. The reset synchronizers'
-flip-flops are kept out of the chains, and no chain ends on a synchronizer's
-first stage.
+Chains 0 to 18 hold the core's flip-flops, balanced to within a few
+flip-flops, and shift on ``clk``. Chain 19 holds the ring domain's flip-flops
+and shifts on ``ring_clk``. The layout of run flow-5 has 6,359 core and 82
+ring flip-flops in the chains. Each chain stays in one clock domain. The
+reset synchronizers' flip-flops are kept out of the chains, and no chain ends
+on a synchronizer's first stage.
 
 In mode ``shift`` both clocks run at 10 ns, ``scan_en`` = 1 opens both clock
 gates and ``test_mode`` = 1 bypasses the reset synchronizers. The kit's scan
@@ -561,8 +561,10 @@ Core at 53%                                        about 31,780      29,863
 =================================================  ================  ================
 
 The measured core is 219.9 x 135.8 um inside a die of 224.2 x 140.1 um
-(53.2% at the floorplan). Timing repair, hold buffers and the clock tree
-take the routed utilization to 55.7%. The south macro row is 84 um tall,
+(53.2% at the floorplan of run flow-5). Timing repair, hold buffers and the
+clock tree take the routed utilization to 55.7%. The floorplan sets this
+outline as fixed figures and stops when cells, taps and macros would need
+more than 56% of the core, so a later netlist cannot move the outline. The south macro row is 84 um tall,
 which leaves a north band of about 50 um, enough for the 46.8 um code store
 with its halos.
 

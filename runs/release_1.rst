@@ -75,3 +75,23 @@ Die                                31,418 um2
 Placed cells                       40,953
 Throughput                         5,683 cycles per period
 =================================  ================
+
+5 View check on damaged views
+=============================
+
+The view check (``scripts/layout/check_views.py``, run by ``make views``)
+was run once on a damaged copy of each kind of view of flow-5, in a scratch
+folder, and failed each time. It passed on the undamaged copy.
+
+.. code-block:: text
+
+   FAIL  fluke_corr.lef SIZE 224.208 x 141.130 differs from the DEF die of 224.208 x 140.130
+   FAIL  fluke_corr.lef pin ft_in[0] is on edge E at M6 224.138 6.272 224.208 6.304, the DEF places it on edge W at M6 0.000 6.272 0.070 6.304
+   FAIL  fluke_corr.lef pin VDD lacks the M9 strap 113.960 2.151 115.560 137.979
+   FAIL  fluke_corr_ss.lib pin det_tready has no timing arc and no setup or hold to a clock
+   FAIL  fluke_corr.spef has no *D_NET for net det_tready of 2 pins
+   FAIL  fluke_corr_ff.lib pin clk has no max_clock_tree_path insertion delay
+   FAIL  fluke_corr.gds is missing or empty
+
+The planted fault ``routed_gds_empty`` repeats the last of these in every
+release run, and it was caught in release-1.
