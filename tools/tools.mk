@@ -25,3 +25,9 @@ LAYOUT_EXE   := /usr/local/bin/laypnr
 LAYOUT_HOOKS := tools/route_eco.tcl
 LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) \
 	POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl)
+
+#-------------------------------------------------------------------------------
+# Functional ECO: laypnr's netlist update and routed repair
+#-------------------------------------------------------------------------------
+ECO_TOOLS := ECO_NETLIST_TCL=$(abspath tools/eco_netlist.tcl) \
+	ECO_REPAIR_TCL=$(abspath tools/route_eco.tcl)
