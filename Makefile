@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks_sim.mk
 include scripts/checks_layout.mk
+include eco/eco.mk
 
 .PHONY: all test ci cases model unit bench function early targets equivalence \
         signoff own-checks views clean

@@ -189,8 +189,9 @@ codes are given in the following table.
 Status  Meaning                                   Data
 ======  ========================================  ============================
 00      Performed                                 Read data, or write data
-01      No such register (address 0x06 or         Zero in a read, write data
-        above), no effect                         in a write
+01      No such register (address 0x07 or         Zero in a read, write data
+        above, 0x06 or above in release 1.0),     in a write
+        no effect
 10      Core in reset, or the access failed       Zero in a read, write data
         because a core reset arrived              in a write
 11      Overrun, a byte arrived while the node    As for the status that it
@@ -256,8 +257,9 @@ that edge.
 The registers are 32 bits wide, on the core clock, with the addresses in the
 following table, and their fields in Section 6.4. Unused bits read as 0
 and ignore writes. A write to STATUS
-is ignored and answered with status 00. An address of 0x06 or above is
-answered with status 01, has no effect and reads as 0.
+is ignored and answered with status 00. An address of 0x07 or above is
+answered with status 01, has no effect and reads as 0. Release 1.0 has no
+THRESHOLD register and answers 0x06 with status 01 as well.
 
 ========  ===========  =======  ============================
 Address   Register     Access   Content
@@ -268,6 +270,7 @@ Address   Register     Access   Content
 0x03      ERRORS       RW1C     Sticky error flags
 0x04      CODE_INDEX   RW       Next code bin
 0x05      CODE_DATA    WO       Code bin value, reads as 0
+0x06      THRESHOLD    RW       Detection threshold (1.1)
 ========  ===========  =======  ============================
 
 6.2 Enable and Stop
@@ -367,6 +370,45 @@ Bits    Field           Access  Reset  Function
 ======  ==============  ======  =====  =============================================
 
 
+THRESHOLD (0x06, release 1.1) has the field in the following table. A read
+returns all 32 bits in response bytes 3 to 6.
+
+======  ==============  ======  =====  =============================================
+Bits    Field           Access  Reset  Function
+======  ==============  ======  =====  =============================================
+31:0    power           RW      0      Power against which each detection is
+                                       judged (Section 6.5).
+======  ==============  ======  =====  =============================================
+
+6.5 Detection Threshold
+-----------------------
+
+From release 1.1, bit 108 of each detection word is 1 when the peak power
+of the detection (bits 31:0) is greater than or equal to THRESHOLD, compared
+as unsigned 32-bit numbers, and 0 otherwise. Every detection is still sent,
+so with THRESHOLD at 0 the bit is 1 on every detection. In release 1.0 the
+bit is 0.
+
+Both detections of an integration are judged at one ``clk`` edge, the
+compare edge, which is the edge after the cycle in which the last value of
+the integration has entered the peak search. The compare uses the value that
+THRESHOLD holds in the cycle before the compare edge. A THRESHOLD write that
+takes effect at the compare edge itself (Section 5.4, step 3) is therefore
+not used for that integration. The result is kept with the two peaks, so an
+integration whose detections wait for a full output buffer keeps the result
+of its own compare edge, whatever is written to THRESHOLD while it waits.
+STATUS.idle can be 1 while such a pair waits, so software may write then.
+
+When the output buffer is empty at the compare edge, ``det_tvalid`` rises
+at the seventh ``clk`` edge after it, with pixel 0's detection.
+
+A core reset sets THRESHOLD to 0. A THRESHOLD write that a core reset cuts
+is answered with status 10, and THRESHOLD is 0 after the reset whether or
+not the write took effect before the reset arrived. Detections that are in
+the peak search or the output buffer when a core reset arrives are
+discarded, flags included.
+
+
 7 Shared Resources
 ==================
 
@@ -405,6 +447,12 @@ ERRORS              A write of 1 to a bit and a   The bit is set, so the new eve
                     in one cycle
 ERRORS              Events on several bits in     All of them are set. The order is free.
                     one cycle
+THRESHOLD (1.1)     A write and the compare edge  The compare uses the old value. The
+                    of an integration at the      write takes effect for later
+                    same edge                     integrations.
+THRESHOLD (1.1)     A write while an              The waiting pair keeps the flags of its
+                    integration's detections      own compare edge.
+                    wait for the output buffer
 STATUS              A read and a change of idle   The read returns the value before the
                     or running at the same edge   edge.
 CTRL, INTEG         A write and the engine's use  The engine uses the new value from the

@@ -239,9 +239,14 @@ Bits        Field
 103:96      Lag
 106:104     Doppler bin d (shift d - 4)
 107         Pixel
-111:108     Zero
+108         Above threshold: peak power >= THRESHOLD (release
+            1.1), zero in release 1.0
+111:109     Zero
 127:112     Integration sequence number
 ==========  ================================================
+
+The threshold flag and the instant of its compare are given in the
+FLUKE-CORR Interface Specification, Section 6.5.
 
 The sequence number is 0 for the first integration after enable rises and
 counts up by one per integration, modulo 65536. An integration gives two

@@ -1,0 +1,77 @@
+#===============================================================================
+# eco.mk  Release 1.1 functional ECO on the release 1.0 layout
+#===============================================================================
+# Release 1.0's RTL, model, bench and scripts stay as they are. The change is
+# the patches in eco/, applied to a copy in ECO_SRC, from which the patched
+# design is synthesized, simulated and signed off.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY    := rtl model tb tests/cases design.json
+
+.PHONY: eco-source
+
+# The copy's design.json names its own files, so that sign-off reads the
+# patched sources. Cases are generated again by the patched model.
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; \
+	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
+	  d["model"] = p + d["model"]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)
+
+#-------------------------------------------------------------------------------
+# Patched synthesis and target netlist
+#-------------------------------------------------------------------------------
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/fluke_corr/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/fluke_corr/eco
+ECO_RTL      = $(filter-out %/models/%,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
+
+.PHONY: eco-synth eco-netlist eco-layout
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory $(ECO_SYNTH)/fluke_corr.v SYNTH_DIR=$(ECO_SYNTH) \
+	  RTL_FILES="$(ECO_RTL)"
+
+eco-netlist: eco-synth
+	mkdir -p $(ECO_LAYOUT)
+	$(PYTHON) eco/scan_netlist.py --routed $(FLOW_RESULTS)/6_final.v \
+	  --def $(FLOW_RESULTS)/6_final.def --synth $(ECO_SYNTH)/fluke_corr.v \
+	  --output $(ECO_LAYOUT)/target.v --plan $(ECO_LAYOUT)/plan.txt
+
+#-------------------------------------------------------------------------------
+# Layout change
+#-------------------------------------------------------------------------------
+# The ECO runs as a variant of the flow, from a copy of release 1.0's final
+# database, and the flow's last stage writes its final files and GDS.
+ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_NETLIST=$(abspath $(ECO_LAYOUT)/target.v) \
+	ECO_PLAN=$(abspath $(ECO_LAYOUT)/plan.txt) $(ECO_TOOLS)
+
+eco-layout: eco-netlist
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco > $(ECO_LAYOUT)/eco.log 2>&1
+	[ -f $(ECO_RESULTS)/6_1_fill.odb ] || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep -E 'ECO cells|ECO-00' $(ECO_LAYOUT)/eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/final.log; exit 1; }
+	for kind in odb def v gds spef sdc; do \
+	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_LAYOUT)/eco_final.$$kind || exit 1; done
+	$(PYTHON) eco/scan_netlist.py --routed $(ECO_LAYOUT)/eco_final.v --lengths \
+	  > $(ECO_LAYOUT)/scan_chains.log
+	cat $(ECO_LAYOUT)/scan_chains.log

@@ -1,0 +1,203 @@
+#===============================================================================
+# fluke_corr_eco.toml  Sign-off of release 1.1, the ECO on release 1.0
+#===============================================================================
+include = "signoff/fluke_corr.limits.toml"
+design  = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/synth/fluke_corr.v"
+def   = "build/eco/layout/eco_final.def"
+gds   = "build/eco/layout/eco_final.gds"
+
+#-------------------------------------------------------------------------------
+# Modes
+#-------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+#-------------------------------------------------------------------------------
+# Memories
+#-------------------------------------------------------------------------------
+# The kit's view of this macro ORs each write into the old word, so the
+# project's own model stands in for it in every simulation.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/eco/src/rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/eco/src/rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["build/eco/src/rtl/models/fakeram7_64x256.sv"]
+
+#-------------------------------------------------------------------------------
+# Clock-domain crossings
+#-------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.reg_req"]
+reason = "register request, level handshake into the core"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.reg_addr", "u_ring.reg_write", "u_ring.reg_wdata"]
+gated_by = ["u_regs.u_req_sync.stage2_q"]
+reason   = "held by the ring node while its request is high, taken after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.reg_ack", "u_core_rst.u_sync.stage2_q"]
+reason = "acknowledge into the ring; the core's reset seen by the ring node"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.read_data", "u_regs.no_register"]
+gated_by = ["u_ring.u_ack_sync.stage2_q"]
+reason   = "held by the core while its acknowledge is high, taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+#-------------------------------------------------------------------------------
+# Scan, added in the layout
+#-------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the 20 chains stitched after the floorplan"
+
+#-------------------------------------------------------------------------------
+# Ports that the specification leaves to the implementation
+#-------------------------------------------------------------------------------
+# The chain ends keep the sample budget in functional mode, so that the
+# first and last register of every chain stay timed there too.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "smp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "ft_in*"
+modes    = ["shift"]
+input_ns = [0.0, 0.450]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "ft_out*"
+modes     = ["shift"]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "det_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Clocks, resets and test controls: drive only
+[[timing.port]]
+name    = "*clk"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "*rst_n"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+#-------------------------------------------------------------------------------
+# Clock gating bench
+#-------------------------------------------------------------------------------
+# Probes are bound to the clock gate cells here, which the main testbench must
+# not do. This bench counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top       = "fluke_corr_gating_tb"
+files     = ["build/eco/src/tb/fluke_corr_tb.sv", "build/eco/src/tb/gating/gating_pkg.sv",
+             "build/eco/src/tb/gating/gate_probe.sv", "build/eco/src/tb/gating/gating_monitor.sv",
+             "build/eco/src/tb/gating/fluke_corr_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=integ1", "+test=integ256", "+test=weak_return",
+             "+test=neighbors", "+test=ties", "+test=bypass", "+test=framing",
+             "+test=code_reload", "+test=resets",
+             "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
+
+#-------------------------------------------------------------------------------
+# Release 1.0 layout kept by the ECO
+#-------------------------------------------------------------------------------
+# The change sweeps the gates that only fed the old register read data and
+# the ring node's data register from it, and one hold buffer on a scan path
+# that a group of new registers now splits. Fill is not compared.
+[frozen]
+start  = "build/flow/results/asap7/fluke_corr/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_38273_", "_38275_", "_38277_", "_38279_", "_38281_", "_38283_",
+          "_38285_", "_38287_", "_38327_", "_38328_", "_38329_", "_38330_",
+          "_38331_", "_38332_", "_38333_", "_38334_", "_38337_", "_38338_",
+          "_38339_", "_38340_", "_38341_", "_38342_", "_38343_", "_38344_",
+          "_38551_", "_38552_", "_38556_", "_38560_", "_38561_", "_38714_",
+          "_38715_", "_38720_", "_38725_", "_38734_", "_38738_", "_38742_",
+          "_39508_", "_39509_", "hold12163"]
+reason = "gates left without loads by the change of the read path and the scan stitch are removed"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
