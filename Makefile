@@ -66,7 +66,11 @@ targets: place
 #-------------------------------------------------------------------------------
 # Continuous integration: sources, bench, flow through global placement
 #-------------------------------------------------------------------------------
-test ci: model unit function place early targets equivalence
+# Coverage and mutants run on release 1.1's patched design, which is the one
+# that changes. Release 1.0's were frozen and recorded at its release run,
+# and running both sets would take CI well past 20 minutes, so release 1.0
+# keeps only its bench here.
+test ci: model unit bench eco-function place early targets equivalence
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -79,6 +83,7 @@ signoff: floorplan place finish
 	status=0; \
 	$(SIGNOFF) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 own-checks:

@@ -75,3 +75,26 @@ eco-layout: eco-netlist
 	$(PYTHON) eco/scan_netlist.py --routed $(ECO_LAYOUT)/eco_final.v --lengths \
 	  > $(ECO_LAYOUT)/scan_chains.log
 	cat $(ECO_LAYOUT)/scan_chains.log
+
+#-------------------------------------------------------------------------------
+# Timing, sign-off and CI of the ECO
+#-------------------------------------------------------------------------------
+ECO_CONFIG := signoff/fluke_corr_eco.toml
+ECO_TIMING := $(ECO_DIR)/timing
+
+.PHONY: eco-timing eco-signoff eco-function
+
+eco-timing:
+	$(MAKE) --no-print-directory timing FLOW_RESULTS=$(ECO_RESULTS) TIMING_DIR=$(abspath $(ECO_TIMING))
+
+# Release 1.1's sign-off and own checks, on the ECO layout
+eco-signoff: eco-layout eco-timing
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
+
+# The bench, its coverage and the mutants on the patched design, as CI runs them
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco_function

@@ -166,15 +166,30 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 #-------------------------------------------------------------------------------
+# Legalize the new cells only
+#-------------------------------------------------------------------------------
+# Start cells stay LOCKED until the fill, through the repair's own
+# legalizing too.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement -use_diamond_legalizer
+check_placement -verbose
+
+#-------------------------------------------------------------------------------
 # Clock and scan enable of the new registers
 #-------------------------------------------------------------------------------
-# Each new register takes the leaf clock net and the scan enable net of the
-# nearest start register on the ungated core tree.
+# Once legal, each new register takes the leaf clock net and the scan enable
+# net of the nearest start register on the ungated core tree.
 set leaf_registers {}
 foreach inst [$block getInsts] {
     if {![is_register $inst] || ![dict exists $start [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
-    if {[string match clknet_leaf_*_clk [$clock getName]]} {
+    if {[regexp {^clknet_leaf_[0-9]+_clk$} [$clock getName]]} {
         lappend leaf_registers [concat [center $inst] [list $inst]]
     }
 }
@@ -199,20 +214,6 @@ foreach inst $new_cells {
     }
 }
 
-#-------------------------------------------------------------------------------
-# Legalize the new cells only
-#-------------------------------------------------------------------------------
-# Start cells stay LOCKED until the fill, through the repair's own
-# legalizing too.
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement -use_diamond_legalizer
-check_placement -verbose
 global_connect
 
 #-------------------------------------------------------------------------------
