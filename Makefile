@@ -92,9 +92,8 @@ own-checks:
 	$(MAKE) --no-print-directory xreset || status=1; \
 	$(MAKE) --no-print-directory gating || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(PYTHON) scripts/check_targets.py --routed --def $(FLOW_RESULTS)/6_final.def \
-	  --config flow/config.mk || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory routed-targets || status=1; \
+	$(MAKE) --no-print-directory views-$(CHECK_VIEWS) || status=1; \
 	exit $$status
 
 clean:

@@ -5,10 +5,10 @@
 # FLOW_HOME and FLOW_MAKE.
 PYTHON         ?= python3
 LAYOUT_SCRIPTS := scripts/layout
-CHECKS_DIR     := build/checks_layout
-VIEWS_DIR      := build/views
+CHECKS_DIR     ?= build/checks_layout
 LAYOUT_THREADS ?= 2
 LAYOUT_FINAL   ?= $(FLOW_RESULTS)/6_final
+ROUTED_SPEF    ?= $(LAYOUT_FINAL).spef
 FLOORPLAN_DEF  ?= $(FLOW_RESULTS)/2_floorplan.odb.def
 
 LAYOUT_RUN = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
@@ -22,11 +22,11 @@ $(2) $(LAYOUT_RUN) $(LAYOUT_SCRIPTS)/$(3) > $(1).log 2>&1; \
 	[ $$status -eq 0 ] || failed="$$failed $$(basename $(1))"
 endef
 
-ROUTED = LAYOUT_DEF=$(LAYOUT_FINAL).def LAYOUT_SPEF=$(LAYOUT_FINAL).spef
+ROUTED = LAYOUT_DEF=$(LAYOUT_FINAL).def LAYOUT_SPEF=$(ROUTED_SPEF)
 
-.PHONY: layout-checks views pictures
+.PHONY: layout-checks routed-targets views views-base views-eco view-set pictures
 
-$(LAYOUT_FINAL).def $(LAYOUT_FINAL).spef $(LAYOUT_FINAL).v $(LAYOUT_FINAL).gds:
+$(addprefix $(FLOW_RESULTS)/6_final.,def spef v gds):
 	@echo "$@ is missing: the routed design comes from make finish"; exit 1
 
 $(FLOORPLAN_DEF): $(FLOW_RESULTS)/2_floorplan.odb
@@ -38,7 +38,7 @@ $(FLOORPLAN_DEF): $(FLOW_RESULTS)/2_floorplan.odb
 # Every check runs, and the target fails at the end if any of them failed.
 # The clock trees are measured in the functional mode, since the shift mode
 # holds the clock gates open by case analysis. Slew is read in both modes.
-layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(LAYOUT_FINAL).spef
+layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(ROUTED_SPEF)
 	mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	$(PYTHON) $(LAYOUT_SCRIPTS)/utilization.py $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def \
@@ -59,45 +59,96 @@ layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(LAYOUT_FINAL).spef
 	if [ -n "$$failed" ]; then echo "layout checks FAIL:$$failed"; exit 1; fi; \
 	echo "layout checks PASS"
 
+# Floorplan and scan targets on the routed DEF. The chains are traced through
+# the DEF's nets, so their lengths do not rest on any log.
+routed-targets: $(LAYOUT_FINAL).def
+	$(PYTHON) scripts/check_targets.py --routed --def $(LAYOUT_FINAL).def --config flow/config.mk
+
 #-------------------------------------------------------------------------------
 # Hand-off views
 #-------------------------------------------------------------------------------
+# make views builds the views of release 1.0 and then those of the ECO, and
+# views-base or views-eco builds one set. Both run the recipe of view-set,
+# which writes the views of VIEWS_LAYOUT into VIEWS_DIR. The ECO's abstract
+# is also held to release 1.0's, so views-eco needs build/views first.
+#
 # The kit has one set of extraction rules, which serves every corner, so one
 # SPEF goes with both timing views. It is the final extraction that sign-off
 # also reads. The router's own SPEF reads about 15% more capacitance per net
 # and is not handed over.
-VIEWS_SPEF := $(TIMING_DIR)/final.spef
-VIEWS_SDC  := $(VIEWS_DIR)/run/func_model.sdc
+CHECK_VIEWS     ?= base
+VIEWS_DIR       ?= build/views
+VIEWS_LAYOUT    ?= $(LAYOUT_FINAL)
+VIEWS_SPEF      ?= $(TIMING_DIR)/final.spef
+VIEWS_REFERENCE ?=
+VIEWS_SDC        = $(VIEWS_DIR)/run/func_model.sdc
 
-# Only a missing extraction is made here. Its date is not compared with the
-# DEF, because the planted faults rewrite the DEF in place. The check holds
-# the SPEF to the netlist instead.
-$(VIEWS_SPEF):
+BASE_VIEW_VARS = VIEWS_DIR=build/views VIEWS_LAYOUT=$(FLOW_RESULTS)/6_final \
+	VIEWS_SPEF=$(TIMING_DIR)/final.spef VIEWS_REFERENCE=
+
+views:
+	@status=0; \
+	$(MAKE) --no-print-directory views-base || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	exit $$status
+
+views-base:
+	$(MAKE) --no-print-directory view-set $(BASE_VIEW_VARS)
+
+views-eco:
+	$(MAKE) --no-print-directory view-set $(ECO_VIEW_VARS)
+
+# Only a missing extraction of release 1.0 is made here. Its date is not
+# compared with the DEF, because the planted faults rewrite the DEF in place.
+# The check holds the SPEF to the netlist instead.
+$(TIMING_DIR)/final.spef:
 	$(MAKE) --no-print-directory timing
 
 # The timing views are written one corner a session, from a copy of the
 # functional constraints without the input driving cell, which would
 # otherwise be counted into every arc of the model. The check holds every
 # view to the routed DEF.
-views: $(LAYOUT_FINAL).gds $(LAYOUT_FINAL).def $(LAYOUT_FINAL).v | $(VIEWS_SPEF)
+view-set: $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).v | $(VIEWS_SPEF)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/slices $(VIEWS_DIR)/run
-	cp $(LAYOUT_FINAL).gds $(VIEWS_DIR)/fluke_corr.gds
-	cp $(LAYOUT_FINAL).v   $(VIEWS_DIR)/fluke_corr.v
+	cp $(VIEWS_LAYOUT).gds $(VIEWS_DIR)/fluke_corr.gds
+	cp $(VIEWS_LAYOUT).v   $(VIEWS_DIR)/fluke_corr.v
 	cp $(VIEWS_SPEF)       $(VIEWS_DIR)/fluke_corr.spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/sdc/
 	cp flow/slices.tcl flow/slice_map.tcl $(VIEWS_DIR)/slices/
 	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_SDC)
 	@failed=""; \
-	$(call layout_step,$(VIEWS_DIR)/run/abstract,LAYOUT_DEF=$(LAYOUT_FINAL).def \
+	$(call layout_step,$(VIEWS_DIR)/run/abstract,LAYOUT_DEF=$(VIEWS_LAYOUT).def \
 	  VIEW_LEF=$(VIEWS_DIR)/fluke_corr.lef,write_abstract.tcl); \
 	for corner in SS FF; do \
-	  $(call layout_step,$(VIEWS_DIR)/run/liberty_$$corner,LAYOUT_DEF=$(LAYOUT_FINAL).def \
+	  $(call layout_step,$(VIEWS_DIR)/run/liberty_$$corner,LAYOUT_DEF=$(VIEWS_LAYOUT).def \
 	    LAYOUT_SPEF=$(VIEWS_SPEF) LAYOUT_CORNER=$$corner LAYOUT_SDC=$(VIEWS_SDC) \
 	    VIEW_LIBERTY=$(VIEWS_DIR)/fluke_corr_$$(echo $$corner | tr A-Z a-z).lib,write_liberty.tcl); \
 	done; \
 	[ -z "$$failed" ] || { echo "views FAIL:$$failed"; exit 1; }
-	$(PYTHON) $(LAYOUT_SCRIPTS)/check_views.py $(VIEWS_DIR) --def $(LAYOUT_FINAL).def --sdc $(VIEWS_SDC)
+	$(PYTHON) $(LAYOUT_SCRIPTS)/check_views.py $(VIEWS_DIR) --def $(VIEWS_LAYOUT).def --sdc $(VIEWS_SDC) \
+	  $(if $(VIEWS_REFERENCE),--same-abstract $(VIEWS_REFERENCE))
+
+#-------------------------------------------------------------------------------
+# Checks of the ECO layout
+#-------------------------------------------------------------------------------
+# make own-checks $(ECO_CHECK_VARS) runs every own check on the ECO layout,
+# with its results in folders of their own, and builds the ECO's views
+# (CHECK_VIEWS). The floorplan stays release 1.0's, since the ECO keeps the
+# core and rows, and the clock checks read the router's own SPEF, as they do
+# on release 1.0.
+ECO_FINAL      ?= build/eco/layout/eco_final
+ECO_CHAINS     ?= build/eco/layout/scan_chains.log
+ECO_SPEF       ?= build/eco/timing/final.spef
+ECO_DESIGN     ?= build/eco/src/design.json
+ECO_CHECK_ROOT ?= build
+
+ECO_VIEW_VARS = VIEWS_DIR=$(ECO_CHECK_ROOT)/views_eco VIEWS_LAYOUT=$(ECO_FINAL) \
+	VIEWS_SPEF=$(ECO_SPEF) VIEWS_REFERENCE=build/views/fluke_corr.lef
+
+ECO_CHECK_VARS = SIM_DESIGN=$(ECO_DESIGN) SIM_NETLIST=$(ECO_FINAL).v SCAN_STITCH_LOG=$(ECO_CHAINS) \
+	CHECKS_SIM_DIR=$(ECO_CHECK_ROOT)/checks_sim_eco LAYOUT_FINAL=$(ECO_FINAL) \
+	CHECKS_DIR=$(ECO_CHECK_ROOT)/checks_layout_eco CHECK_VIEWS=eco
 
 #-------------------------------------------------------------------------------
 # Placement and congestion pictures

@@ -5,13 +5,18 @@ include tools/sim.mk
 
 FLOW_HOME      ?= /opt/orfs/flow
 PYTHON         ?= python3
-CHECKS_SIM_DIR := build/checks_sim
+CHECKS_SIM_DIR ?= build/checks_sim
 SIM_RESULTS    ?= build/flow/results/asap7/fluke_corr/base
 SIM_LOGS       ?= build/flow/logs/asap7/fluke_corr/base
 SIM_NETLIST    ?= $(SIM_RESULTS)/6_final.v
+
+# The sources are those named by SIM_DESIGN. The SRAM models and the gating
+# bench are taken from the folder that holds it.
+SIM_DESIGN     ?= design.json
+SIM_ROOT       := $(filter-out ./,$(dir $(SIM_DESIGN)))
 SIM_RTL        ?= $(shell python3 -c \
-	'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_SRAMS      := $(wildcard rtl/models/*.sv)
+	'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_SRAMS      := $(wildcard $(SIM_ROOT)rtl/models/*.sv)
 
 .PHONY: scan-shift scan-table xreset xreset-rtl xreset-netlist gating
 
@@ -21,17 +26,18 @@ SIM_SRAMS      := $(wildcard rtl/models/*.sv)
 # The kit has Verilog for its RVT cells only. The LVT and SLVT cells behave
 # the same, so run-time copies of the models are made under their names.
 CELL_DIR    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_COPIES := build/checks_sim/cells
 CELLS_RVT   := $(wildcard $(CELL_DIR)/asap7sc7p5t_*.v)
 CELLS_SEQ   := $(filter %_SEQ_RVT_TT_220101.v,$(CELLS_RVT))
 CELLS_OTHER := $(foreach vt,L SL,\
-	$(patsubst $(CELL_DIR)/%.v,$(CHECKS_SIM_DIR)/cells/%_$(vt).v,$(CELLS_RVT)))
+	$(patsubst $(CELL_DIR)/%.v,$(CELL_COPIES)/%_$(vt).v,$(CELLS_RVT)))
 CELLS       := $(CELLS_RVT) $(CELLS_OTHER)
 
-$(CHECKS_SIM_DIR)/cells/%_L.v: $(CELL_DIR)/%.v
+$(CELL_COPIES)/%_L.v: $(CELL_DIR)/%.v
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-$(CHECKS_SIM_DIR)/cells/%_SL.v: $(CELL_DIR)/%.v
+$(CELL_COPIES)/%_SL.v: $(CELL_DIR)/%.v
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
@@ -92,23 +98,26 @@ xreset-netlist: $(SIM_NETLIST) $(CELLS_OTHER)
 # Clock gating on the RTL
 #-------------------------------------------------------------------------------
 # The top-level testbench runs once for each entry of design.json, with a
-# probe on every clock gate cell.
+# probe on every clock gate cell. The bench reads its cases from tests/cases
+# below the folder that it runs in, so it runs in the folder of SIM_DESIGN,
+# with absolute paths, and a patched copy reads its own cases.
 GATING_DIR    := $(CHECKS_SIM_DIR)/gating
-GATING_TB     := tb/fluke_corr_tb.sv tb/gating/gating_pkg.sv tb/gating/gate_probe.sv \
-                 tb/gating/gating_monitor.sv tb/gating/fluke_corr_gating_tb.sv
+GATING_TB     := $(addprefix $(SIM_ROOT)tb/,fluke_corr_tb.sv gating/gating_pkg.sv gating/gate_probe.sv \
+                 gating/gating_monitor.sv gating/fluke_corr_gating_tb.sv)
+GATING_FILES   = $(abspath $(SIM_RTL) $(SIM_SRAMS) $(GATING_TB)) $(CELLS_SEQ)
 GATING_PERIOD  = $(shell python3 -c \
-	'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+	'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 gating:
 	mkdir -p $(GATING_DIR)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(GATING_DIR)/runs.txt
 	@runs=0; failed=0; \
 	while read -r args; do \
 	  runs=$$((runs + 1)); \
 	  log=$(GATING_DIR)/run$$runs.log; \
-	  $(SIMULATE) --top fluke_corr_gating_tb $(SIM_RTL) $(SIM_SRAMS) $(CELLS_SEQ) $(GATING_TB) \
-	    $$args +period_ns=$(GATING_PERIOD) +gating_report > $$log 2>&1; \
+	  (cd $(or $(SIM_ROOT),.) && $(SIMULATE) --top fluke_corr_gating_tb $(GATING_FILES) \
+	    $$args +period_ns=$(GATING_PERIOD) +gating_report) > $$log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
 	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \

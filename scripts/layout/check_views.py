@@ -410,15 +410,20 @@ def read_lef(path):
 LIBERTY_TOKEN = re.compile(r"""
     (?P<open>[A-Za-z_]\w*)\s*\((?P<arguments>[^)]*)\)\s*\{
   | (?P<close>\})
-  | (?P<simple>[A-Za-z_]\w*)\s*:\s*(?P<value>"[^"]*"|[^;\n]*?)[ \t]*[;\n]
+  | (?P<simple>[A-Za-z_]\w*)\s*:\s*(?P<value>"[^"]*"|[^;\n]*?)[ \t]*(?P<end>[;\n])
   | (?P<complex>[A-Za-z_]\w*)\s*\((?P<values>(?:[^)"]|"[^"]*")*)\)\s*;
 """, re.X)
 
 
 def read_liberty(path):
-    """Groups as {type, name, attributes, groups}, from the library down."""
-    text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S).replace("\\\n", " ")
-    root = {"type": None, "name": None, "attributes": {}, "groups": []}
+    """Groups as {type, name, attributes, groups}, from the library down, and
+    the simple attributes that end without a semicolon as (line, name)."""
+    # Comments and line continuations are blanked in place, so that every
+    # position still gives its line in the file.
+    original = read_text(path)
+    text = re.sub(r"/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), original, flags=re.S)
+    text = text.replace("\\\n", "  ")
+    root = {"type": None, "name": None, "attributes": {}, "groups": [], "unterminated": []}
     stack = [root]
     position = 0
     while True:
@@ -428,7 +433,7 @@ def read_liberty(path):
             break
         match = LIBERTY_TOKEN.match(text, position)
         if not match:
-            line = text.count("\n", 0, position) + 1
+            line = original.count("\n", 0, position) + 1
             raise ViewError(f"{path}: unparsed text on line {line}")
         position = match.end()
         if match.group("open"):
@@ -442,6 +447,8 @@ def read_liberty(path):
             stack.pop()
         elif match.group("simple"):
             stack[-1]["attributes"][match.group("simple")] = match.group("value").strip('"')
+            if match.group("end") != ";":
+                root["unterminated"].append((original.count("\n", 0, match.start()) + 1, match.group("simple")))
         else:
             stack[-1]["attributes"].setdefault(match.group("complex"), []).append(match.group("values"))
     if len(stack) != 1:
@@ -560,6 +567,41 @@ def check_straps(macro, layout, strap_layer):
         if len(shapes) != len(reference):
             fail(f"{TOP}.lef pin {net} has {len(shapes)} {strap_layer} shapes, the DEF has {len(reference)} straps")
         print(f"{TOP}.lef  {net} {len(shapes)} {strap_layer} shapes, DEF {len(reference)} straps")
+
+
+def check_same_abstract(macro, reference, reference_path):
+    """Outline and every pin of the abstract against an earlier release's."""
+    name = reference_path
+    print(f"{TOP}.lef  {len(macro['pins'])} pins, {name} {len(reference['pins'])} pins")
+    for key, label in (("size", "SIZE"), ("origin", "ORIGIN")):
+        if not close(macro[key], reference[key], SHAPE_TOLERANCE):
+            fail(f"{TOP}.lef {label} {microns(macro[key])} differs from {label} {microns(reference[key])} "
+                 f"of {name}")
+
+    missing = sorted(set(reference["pins"]) - set(macro["pins"]))
+    fail_list(missing, lambda pin: f"{TOP}.lef has no pin {pin}, which {name} has")
+    extra = sorted(set(macro["pins"]) - set(reference["pins"]))
+    fail_list(extra, lambda pin: f"{TOP}.lef pin {pin} is not in {name}")
+
+    def shapes(pin):
+        return sorted((layer, tuple(round(value, 3) for value in rect)) for layer, rect in pin["shapes"])
+
+    changed = []
+    common = sorted(set(macro["pins"]) & set(reference["pins"]))
+    for pin in common:
+        new, old = macro["pins"][pin], reference["pins"][pin]
+        for key in ("direction", "use"):
+            if new[key] != old[key]:
+                changed.append((pin, f"{TOP}.lef pin {pin} has {key.upper()} {new[key]}, {name} has {old[key]}"))
+        new_shapes, old_shapes = shapes(new), shapes(old)
+        if len(new_shapes) != len(old_shapes) or not all(
+                a[0] == b[0] and close(a[1], b[1], SHAPE_TOLERANCE) for a, b in zip(new_shapes, old_shapes)):
+            have = ", ".join(f"{layer} {microns(rect)}" for layer, rect in new_shapes[:3]) or "no shape"
+            want = ", ".join(f"{layer} {microns(rect)}" for layer, rect in old_shapes[:3]) or "no shape"
+            changed.append((pin, f"{TOP}.lef pin {pin} is at {have}, {name} has it at {want}"))
+    fail_list(changed, lambda item: item[1])
+    same = len(common) - len({pin for pin, _ in changed})
+    print(f"{TOP}.lef  {same} of {len(reference['pins'])} pins as in {name}: direction, use, layer and shapes")
 
 
 def read_sdc(path):
@@ -714,6 +756,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the views")
     parser.add_argument("--sdc", required=True, help="constraints that the timing views were written with")
     parser.add_argument("--strap-layer", default="M9", help="layer of the supply pins")
+    parser.add_argument("--same-abstract", metavar="LEF",
+                        help="abstract of an earlier release, whose outline and pins must stay")
     args = parser.parse_args()
 
     # Presence
@@ -751,12 +795,19 @@ def main():
         check_outline(macro, layout)
         check_pins(macro, layout, ports)
         check_straps(macro, layout, args.strap_layer)
+    if args.same_abstract:
+        reference = attempt(read_lef, args.same_abstract)
+        if macro and reference:
+            check_same_abstract(macro, reference, args.same_abstract)
 
     # Timing views
     sdc = attempt(read_sdc, args.sdc)
     for corner in ("ss", "ff"):
         name = f"{TOP}_{corner}.lib"
         library = attempt(read_liberty, path_of(name))
+        if library:
+            fail_list(library["unterminated"],
+                      lambda item: f"{name} line {item[0]}: attribute {item[1]} has no semicolon")
         liberty = library and attempt(liberty_cell_pins, library, path_of(name))
         if liberty and sdc:
             check_liberty(name, liberty, ports, *sdc)
