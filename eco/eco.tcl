@@ -183,35 +183,76 @@ check_placement -verbose
 #-------------------------------------------------------------------------------
 # Clock and scan enable of the new registers
 #-------------------------------------------------------------------------------
-# Once legal, each new register takes the leaf clock net and the scan enable
-# net of the nearest start register on the ungated core tree.
-set leaf_registers {}
-foreach inst [$block getInsts] {
-    if {![is_register $inst] || ![dict exists $start [$inst getName]]} continue
-    set clock [[$inst findITerm CLK] getNet]
-    if {[regexp {^clknet_leaf_[0-9]+_clk$} [$clock getName]]} {
-        lappend leaf_registers [concat [center $inst] [list $inst]]
-    }
+# Once legal, each group takes the nearest leaf of the ungated core tree. In
+# the engine's band the nearest such leaf buffer lies up to 45 um away, and
+# a group hung on its net broke the clock slew limit there. A group that is
+# further than 15 um from a leaf buffer, or whose leaf has taken four new
+# registers, gets a leaf buffer of its own, of the same cell and on the same
+# parent net as the nearest leaf buffer.
+set leaves {}
+foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]]} continue
+    set driver [[$net getFirstOutput] getInst]
+    lappend leaves [concat [center $driver] [list $driver $net]]
 }
 
-foreach inst $new_cells {
-    if {![is_register $inst]} continue
-    lassign [center $inst] x y
+proc nearest {entries x y} {
     set best ""
     set best_distance 0
-    foreach entry $leaf_registers {
-        lassign $entry other_x other_y other
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    foreach entry $entries {
+        set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $other
+            set best $entry
             set best_distance $distance
         }
     }
-    foreach pin {CLK SE} {
-        set iterm [$inst findITerm $pin]
-        $iterm disconnect
-        $iterm connect [[$best findITerm $pin] getNet]
+    list $best $best_distance
+}
+
+set scan_sources {}
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && [dict exists $start [$inst getName]]} {
+        lappend scan_sources [concat [center $inst] [list [[$inst findITerm SE] getNet]]]
     }
+}
+
+set reach      [expr {round(15.0 * $dbu)}]
+set leaf_added [dict create]
+set new_leaves {}
+dict for {chain members} $groups {
+    set registers [lmap member $members { lindex $member 0 }]
+    set xs [lmap inst $registers { lindex [center $inst] 0 }]
+    set ys [lmap inst $registers { lindex [center $inst] 1 }]
+    set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [nearest $leaves $x $y] leaf distance
+    lassign $leaf leaf_x leaf_y driver clock
+    set count [expr {[dict exists $leaf_added [$clock getName]] ? [dict get $leaf_added [$clock getName]] : 0}]
+    if {$distance > $reach || $count + [llength $registers] > 4} {
+        set buffer [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_$chain]
+        set clock  [odb::dbNet_create $block eco_clknet_$chain]
+        $clock setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $clock
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_leaves $buffer
+    }
+    dict incr leaf_added [$clock getName] [llength $registers]
+    foreach inst $registers {
+        lassign [center $inst] rx ry
+        set scan_net [lindex [lindex [nearest $scan_sources $rx $ry] 0] 2]
+        foreach {pin net} [list CLK $clock SE $scan_net] {
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+utl::report "New leaf buffers of the core clock: [llength $new_leaves]"
+if {[llength $new_leaves] > 0} {
+    detailed_placement -use_diamond_legalizer
+    check_placement -verbose
 }
 
 global_connect

@@ -194,9 +194,11 @@ reason = "gates left without loads by the change of the read path and the scan s
 figure = "cells_moved"
 max    = 0
 
+# 66 registers and 190 gates of the change, up to 20 leaf clock buffers, and
+# hold buffers on the new scan and register paths.
 [[goal]]
 figure = "cells_added"
-max    = 600
+max    = 700
 
 [[goal]]
 figure = "nets_rerouted"
