@@ -33,6 +33,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The netlist update puts a new cell into the group of the cells around its
+# first place, which here are slice groups of the engine. The slices hold the
+# scripted pipeline registers only, so the new cells leave them.
+set ungrouped 0
+foreach inst $new_cells {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+        incr ungrouped
+    }
+}
+utl::report "New cells taken out of slice groups: $ungrouped"
+
 proc is_register {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
@@ -46,48 +59,109 @@ proc center {inst} {
 # New registers in their groups
 #-------------------------------------------------------------------------------
 # Each group goes to the north band of its chain's strip, near where the
-# chain turns back south (plan written with the target netlist). The band is
-# cut into bins of 20 rows by 2.16 um, and the group takes the nearest bin
-# inside the strip whose free row area is twice its own, since the rows at
-# the edge are full.
-set bin_width  [expr {round(2.16 * $dbu)}]
-set bin_height [expr {round(5.4 * $dbu)}]
-set band_floor [expr {round(100.0 * $dbu)}]
-set used [dict create]
+# chain turns back south (plan written with the target netlist). Every new
+# cell is put on a free gap of a row. The top 10 um of rows hold the
+# detection port's buffers and take no register.
+set core         [$block getCoreArea]
+set band_floor   [expr {round(100.0 * $dbu)}]
+set band_ceiling [expr {[$core yMax] - round(10.0 * $dbu)}]
+
+set taken [dict create]
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
     set box [$inst getBBox]
-    if {[$box yMax] <= $band_floor} continue
-    for {set bx [expr {[$box xMin] / $bin_width}]} {$bx <= [$box xMax] / $bin_width} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin_height}]} {$by <= [$box yMax] / $bin_height} {incr by} {
-            set x0 [expr {max([$box xMin], $bx * $bin_width)}]
-            set x1 [expr {min([$box xMax], ($bx + 1) * $bin_width)}]
-            set y0 [expr {max([$box yMin], $by * $bin_height)}]
-            set y1 [expr {min([$box yMax], ($by + 1) * $bin_height)}]
-            if {$x1 > $x0 && $y1 > $y0} {
-                dict incr used "$bx $by" [expr {($x1 - $x0) * ($y1 - $y0)}]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    if {[$box yMax] - [$box yMin] > round(0.3 * $dbu)} {
+        # Macros and other tall cells cover every row they span.
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] > [$box yMin] && [$row_box yMin] < [$box yMax]} {
+                dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
             }
         }
     }
 }
-set rows [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $band_floor} continue
-    for {set bx [expr {[$box xMin] / $bin_width}]} {$bx <= [$box xMax] / $bin_width} {incr bx} {
-        set by [expr {[$box yMin] / $bin_height}]
-        set x0 [expr {max([$box xMin], $bx * $bin_width)}]
-        set x1 [expr {min([$box xMax], ($bx + 1) * $bin_width)}]
-        if {$x1 > $x0} {
-            dict incr rows "$bx $by" [expr {($x1 - $x0) * ([$box yMax] - [$box yMin])}]
+
+# The slice regions of the engine and lane registers take no other cell.
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] >= [$box yMin] && [$row_box yMin] < [$box yMax]} {
+                dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+            }
         }
     }
 }
-# The top rows hold the detection port's buffers, and their wires leave no
-# pin access there.
-set core         [$block getCoreArea]
-set band_ceiling [expr {[$core yMax] - round(10.0 * $dbu)}]
-set groups    [dict create]
+
+# Free gaps by row: {x0 x1 row_x0 site orient}
+set gaps [dict create]
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set site  [[$row getSite] getWidth]
+    set cells [expr {[dict exists $taken [$box yMin]] ? [lsort -integer -index 0 [dict get $taken [$box yMin]]] : {}}]
+    set x [$box xMin]
+    foreach cell [concat $cells [list [list [$box xMax] [$box xMax]]]] {
+        lassign $cell cell_x0 cell_x1
+        set cell_x0 [expr {min($cell_x0, [$box xMax])}]
+        if {$cell_x0 - $x >= $site} {
+            dict lappend gaps [$box yMin] [list $x $cell_x0 [$box xMin] $site [$row getOrient]]
+        }
+        set x [expr {max($x, $cell_x1)}]
+    }
+}
+set gap_rows [lsort -integer [dict keys $gaps]]
+
+# Nearest gap to (x, y) within west..east and low_y..high_y that the cell
+# fits in; the cell is placed there and the gap shrinks.
+proc put {inst x y west east low_y high_y} {
+    global gaps gap_rows
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_distance 0
+    foreach row_y $gap_rows {
+        if {$row_y < $low_y || $row_y > $high_y} continue
+        set dy [expr {abs($row_y - $y)}]
+        if {$best ne "" && $dy >= $best_distance} continue
+        set index 0
+        foreach gap [dict get $gaps $row_y] {
+            lassign $gap gap_x0 gap_x1 row_x site
+            set low  [expr {max($gap_x0, $west)}]
+            set low  [expr {$row_x + (($low - $row_x + $site - 1) / $site) * $site}]
+            set high [expr {min($gap_x1, $east)}]
+            if {$high - $low >= $width} {
+                set place_x [expr {min(max($x, $low), $high - $width)}]
+                set place_x [expr {max($low, $row_x + (($place_x - $row_x) / $site) * $site)}]
+                set distance [expr {abs($place_x - $x) + $dy}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list $row_y $index $place_x]
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    lassign $best row_y index place_x
+    set row_gaps [dict get $gaps $row_y]
+    lassign [lindex $row_gaps $index] gap_x0 gap_x1 row_x site orient
+    $inst setOrient $orient
+    $inst setLocation $place_x $row_y
+    $inst setPlacementStatus PLACED
+    set rest {}
+    if {$place_x - $gap_x0 >= $site} {
+        lappend rest [list $gap_x0 $place_x $row_x $site $orient]
+    }
+    if {$gap_x1 - ($place_x + $width) >= $site} {
+        lappend rest [list [expr {$place_x + $width}] $gap_x1 $row_x $site $orient]
+    }
+    dict set gaps $row_y [lreplace $row_gaps $index $index {*}$rest]
+    return 1
+}
+
+set groups [dict create]
 set plan [open $::env(ECO_PLAN)]
 while {[gets $plan line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -101,49 +175,27 @@ while {[gets $plan line] >= 0} {
 close $plan
 
 dict for {chain members} $groups {
-    lassign [lindex $members 0] inst x y west east
-    set need 0
     foreach member $members {
-        set master [[lindex $member 0] getMaster]
-        incr need [expr {2 * [$master getWidth] * [$master getHeight]}]
-    }
-    set best ""
-    set best_distance 0
-    for {set bx [expr {round($west * $dbu) / $bin_width}]} {$bx <= round($east * $dbu) / $bin_width} {incr bx} {
-        for {set by [expr {$band_floor / $bin_height}]} {($by + 1) * $bin_height <= $band_ceiling} {incr by} {
-            if {![dict exists $rows "$bx $by"]} continue
-            set free [expr {[dict get $rows "$bx $by"] - ([dict exists $used "$bx $by"] ? [dict get $used "$bx $by"] : 0)}]
-            if {$free < $need} continue
-            set cx [expr {($bx + 0.5) * $bin_width}]
-            set cy [expr {($by + 0.5) * $bin_height}]
-            set distance [expr {abs($cx - $x * $dbu) + abs($cy - $y * $dbu)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best [list $cx $cy $bx $by]
-                set best_distance $distance
-            }
+        lassign $member inst x y west east
+        if {![put $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+                  [expr {round($west * $dbu)}] [expr {round($east * $dbu)}] $band_floor $band_ceiling]} {
+            utl::error FLW 921 "No room in the north band of chain $chain's strip for [$inst getName]"
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 921 "No room in the north band of chain $chain's strip"
-    }
-    lassign $best cx cy bx by
-    dict incr used "$bx $by" $need
-    set row_pitch [expr {round(1.08 * $dbu)}]
-    set offset    [expr {-[llength $members] / 2}]
-    foreach member $members {
-        set inst [lindex $member 0]
-        $inst setLocation [expr {round($cx)}] [expr {round($cy) + $offset * $row_pitch}]
-        $inst setPlacementStatus PLACED
-        incr offset
-    }
-    utl::report "Chain $chain: [llength $members] new registers at ([expr {$cx / $dbu}], [expr {$cy / $dbu}])"
+    lassign [[lindex [lindex $members 0] 0] getLocation] x y
+    utl::report "Chain $chain: [llength $members] new registers from ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
 }
 
 # Logic goes to the middle of what it connects, a few rounds so that chains
-# of new gates settle between their ends.
+# of new gates settle between their ends, and then to the nearest gap.
+set logic {}
+foreach inst $new_cells {
+    if {![is_register $inst]} {
+        lappend logic $inst
+    }
+}
 for {set round 0} {$round < 4} {incr round} {
-    foreach inst $new_cells {
-        if {[is_register $inst]} continue
+    foreach inst $logic {
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -164,15 +216,29 @@ for {set round 0} {$round < 4} {incr round} {
         $inst setPlacementStatus PLACED
     }
 }
+foreach inst $logic {
+    lassign [$inst getLocation] x y
+    if {![put $inst $x $y [$core xMin] [$core xMax] [$core yMin] [$core yMax]]} {
+        utl::error FLW 922 "No free gap for [$inst getName]"
+    }
+}
 
 #-------------------------------------------------------------------------------
 # Legalize the new cells only
 #-------------------------------------------------------------------------------
 # Start cells stay LOCKED until the fill, through the repair's own
-# legalizing too.
+# legalizing too. So do the new registers, already on free sites, because
+# the legalizer moves cells towards their nets on a routed layout and took
+# registers out of their strips.
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+foreach inst $new_cells {
+    if {[is_register $inst]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -187,8 +253,12 @@ check_placement -verbose
 # the engine's band the nearest such leaf buffer lies up to 45 um away, and
 # a group hung on its net broke the clock slew limit there. A group that is
 # further than 15 um from a leaf buffer, or whose leaf has taken four new
-# registers, gets a leaf buffer of its own, of the same cell and on the same
-# parent net as the nearest leaf buffer.
+# registers, gets a new leaf buffer, of the same cell and on the same parent
+# net as the nearest leaf buffer, and placed beside it, which later groups
+# within reach share. The long wire then hangs on the new buffer and not on
+# the parent net, where a first try at the group's place raised the slew at
+# an SRAM clock buffer to 95.8 ps. A parent net takes two new buffers at
+# most, since six on one BUFx5 net gave 88.4 ps.
 set leaves {}
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]]} continue
@@ -216,29 +286,63 @@ foreach inst [$block getInsts] {
     }
 }
 
-set reach      [expr {round(15.0 * $dbu)}]
-set leaf_added [dict create]
-set new_leaves {}
+set reach        [expr {round(15.0 * $dbu)}]
+set leaf_added   [dict create]
+set parent_added [dict create]
+set new_leaves   {}
+set shared       {}
 dict for {chain members} $groups {
     set registers [lmap member $members { lindex $member 0 }]
     set xs [lmap inst $registers { lindex [center $inst] 0 }]
     set ys [lmap inst $registers { lindex [center $inst] 1 }]
     set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set count [llength $registers]
+
+    # Start leaf within reach with room for four new registers, then a new
+    # leaf of an earlier group within reach with room for twelve.
+    set clock ""
     lassign [nearest $leaves $x $y] leaf distance
-    lassign $leaf leaf_x leaf_y driver clock
-    set count [expr {[dict exists $leaf_added [$clock getName]] ? [dict get $leaf_added [$clock getName]] : 0}]
-    if {$distance > $reach || $count + [llength $registers] > 4} {
+    set leaf_clock [lindex $leaf 3]
+    set added [expr {[dict exists $leaf_added [$leaf_clock getName]] ? [dict get $leaf_added [$leaf_clock getName]] : 0}]
+    if {$distance <= $reach && $added + $count <= 4} {
+        set clock $leaf_clock
+    }
+    if {$clock eq "" && [llength $shared] > 0} {
+        lassign [nearest $shared $x $y] leaf distance
+        set leaf_clock [lindex $leaf 3]
+        if {$distance <= $reach && [dict get $leaf_added [$leaf_clock getName]] + $count <= 12} {
+            set clock $leaf_clock
+        }
+    }
+
+    # Otherwise a new leaf buffer beside the nearest start leaf whose parent
+    # net has taken fewer than two new buffers.
+    if {$clock eq ""} {
+        set driver ""
+        foreach entry [lsort -real -index 4 [lmap leaf $leaves {
+                concat $leaf [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] }]] {
+            set parent [[[lindex $entry 2] findITerm A] getNet]
+            if {![dict exists $parent_added [$parent getName]] || [dict get $parent_added [$parent getName]] < 2} {
+                set driver [lindex $entry 2]
+                break
+            }
+        }
+        set parent [[$driver findITerm A] getNet]
+        dict incr parent_added [$parent getName]
         set buffer [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_$chain]
         set clock  [odb::dbNet_create $block eco_clknet_$chain]
         $clock setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $clock
-        $buffer setLocation $x $y
+        lassign [$driver getLocation] driver_x driver_y
+        $buffer setLocation $driver_x $driver_y
         $buffer setPlacementStatus PLACED
         lappend new_leaves $buffer
+        lappend shared [list $x $y $buffer $clock]
     }
-    dict incr leaf_added [$clock getName] [llength $registers]
+
+    dict incr leaf_added [$clock getName] $count
     foreach inst $registers {
         lassign [center $inst] rx ry
         set scan_net [lindex [lindex [nearest $scan_sources $rx $ry] 0] 2]
