@@ -55,7 +55,9 @@ eco-netlist: eco-synth
 # Layout change
 #-------------------------------------------------------------------------------
 # The ECO runs as a variant of the flow, from a copy of release 1.0's final
-# database, and the flow's last stage writes its final files and GDS.
+# database, and the flow's last stage writes its final files and GDS. The
+# chain lengths that the scan shift check expects come from the target
+# netlist, so the check holds the routed netlist to the planned stitch.
 ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_NETLIST=$(abspath $(ECO_LAYOUT)/target.v) \
 	ECO_PLAN=$(abspath $(ECO_LAYOUT)/plan.txt) $(ECO_TOOLS)
 
@@ -72,7 +74,7 @@ eco-layout: eco-netlist
 	  || { tail -30 $(ECO_LAYOUT)/final.log; exit 1; }
 	for kind in odb def v gds spef sdc; do \
 	  cp $(ECO_RESULTS)/6_final.$$kind $(ECO_LAYOUT)/eco_final.$$kind || exit 1; done
-	$(PYTHON) eco/scan_netlist.py --routed $(ECO_LAYOUT)/eco_final.v --lengths \
+	$(PYTHON) eco/scan_netlist.py --routed $(ECO_LAYOUT)/target.v --lengths \
 	  > $(ECO_LAYOUT)/scan_chains.log
 	cat $(ECO_LAYOUT)/scan_chains.log
 

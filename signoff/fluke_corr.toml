@@ -254,7 +254,7 @@ release = true
 [[fault]]
 name    = "routed_gds_empty"
 build   = "tclsh tests/cases/faults/gds_empty.tcl build/flow/results/asap7/fluke_corr/base/6_final.gds"
-command = "make --no-print-directory views"
+command = "make --no-print-directory views-base"
 says    = "fluke_corr.gds is missing or empty"
 needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.gds",
            "build/flow/results/asap7/fluke_corr/base/6_final.def",
@@ -285,3 +285,17 @@ name    = "engine_gate_test_enable_high"
 patch   = "tests/cases/faults/engine_gate_test_enable_high.patch"
 command = "make gating"
 says    = "gated clock edge while the bank is idle"
+
+[[fault]]
+name    = "liberty_attribute_without_semicolon"
+build   = "tclsh tests/cases/faults/liberty_semicolon.tcl build/views/fluke_corr_ss.lib"
+command = "python3 scripts/layout/check_views.py build/views --def build/flow/results/asap7/fluke_corr/base/6_final.def --sdc build/views/run/func_model.sdc"
+says    = "attribute direction has no semicolon"
+needs   = ["build/views/fluke_corr.gds", "build/views/fluke_corr.lef",
+           "build/views/fluke_corr_ss.lib", "build/views/fluke_corr_ff.lib",
+           "build/views/fluke_corr.v", "build/views/fluke_corr.spef",
+           "build/views/sdc/func.sdc", "build/views/sdc/shift.sdc",
+           "build/views/slices/slices.tcl", "build/views/slices/slice_map.tcl",
+           "build/views/run/func_model.sdc",
+           "build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true

@@ -203,3 +203,29 @@ max    = 700
 [[goal]]
 figure = "nets_rerouted"
 max    = 1500
+
+#-------------------------------------------------------------------------------
+# Planted faults of the own checks on the ECO layout
+#-------------------------------------------------------------------------------
+# Faults on the routed layout run with --release only.
+[[fault]]
+name    = "eco_scan_register_left_out"
+build   = "tclsh tests/cases/faults/scan_skip_register.tcl build/eco/layout/eco_final.v"
+command = "make --no-print-directory scan-shift SIM_NETLIST=build/eco/layout/eco_final.v SCAN_STITCH_LOG=build/eco/layout/scan_chains.log CHECKS_SIM_DIR=build/checks_sim_eco"
+says    = "FAIL scan shift"
+needs   = ["build/eco/layout/eco_final.v", "build/eco/layout/scan_chains.log"]
+release = true
+
+[[fault]]
+name    = "abstract_pin_moved_from_release_1_0"
+build   = "tclsh tests/cases/faults/abstract_pin_moved.tcl build/views/fluke_corr.lef"
+command = "python3 scripts/layout/check_views.py build/views_eco --def build/eco/layout/eco_final.def --sdc build/views_eco/run/func_model.sdc --same-abstract build/views/fluke_corr.lef"
+says    = "pin det_tvalid is at"
+needs   = ["build/views_eco/fluke_corr.gds", "build/views_eco/fluke_corr.lef",
+           "build/views_eco/fluke_corr_ss.lib", "build/views_eco/fluke_corr_ff.lib",
+           "build/views_eco/fluke_corr.v", "build/views_eco/fluke_corr.spef",
+           "build/views_eco/sdc/func.sdc", "build/views_eco/sdc/shift.sdc",
+           "build/views_eco/slices/slices.tcl", "build/views_eco/slices/slice_map.tcl",
+           "build/views_eco/run/func_model.sdc", "build/views/fluke_corr.lef",
+           "build/eco/layout/eco_final.def"]
+release = true
