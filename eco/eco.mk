@@ -9,11 +9,21 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPY    := rtl model tb tests/cases design.json
 
-.PHONY: eco-source
+.PHONY: eco-source eco-copy
+
+# The copy is made again when the content of a source or patch changes,
+# whatever the dates, so that synthesis and layout follow only real changes.
+eco-source:
+	mkdir -p $(ECO_DIR)
+	find rtl model tb tests/cases design.json $(ECO_PATCHES) -type f ! -path '*__pycache__*' \
+	  | sort | xargs sha256sum > $(ECO_DIR)/source.sha256.new
+	if cmp -s $(ECO_DIR)/source.sha256.new $(ECO_DIR)/source.sha256 && [ -f $(ECO_SRC)/design.json ]; \
+	then rm $(ECO_DIR)/source.sha256.new; \
+	else $(MAKE) --no-print-directory eco-copy && mv $(ECO_DIR)/source.sha256.new $(ECO_DIR)/source.sha256; fi
 
 # The copy's design.json names its own files, so that sign-off reads the
 # patched sources. Cases are generated again by the patched model.
-eco-source:
+eco-copy:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb design.json $(ECO_SRC)/
@@ -39,7 +49,7 @@ ECO_REPORTS := $(FLOW_WORK)/reports/asap7/fluke_corr/eco
 ECO_RTL      = $(filter-out %/models/%,$(shell python3 -c \
 	'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
-.PHONY: eco-synth eco-netlist eco-layout
+.PHONY: eco-synth eco-netlist eco-layout eco-change
 
 eco-synth: eco-source
 	$(MAKE) --no-print-directory $(ECO_SYNTH)/fluke_corr.v SYNTH_DIR=$(ECO_SYNTH) \
@@ -61,7 +71,18 @@ eco-netlist: eco-synth
 ECO_FLOW = $(FLOW_MAKE) FLOW_VARIANT=eco ECO_NETLIST=$(abspath $(ECO_LAYOUT)/target.v) \
 	ECO_PLAN=$(abspath $(ECO_LAYOUT)/plan.txt) $(ECO_TOOLS)
 
+ECO_LAYOUT_INPUTS = $(ECO_LAYOUT)/target.v $(ECO_LAYOUT)/plan.txt eco/eco.tcl flow/config.mk \
+	tools/eco_netlist.tcl tools/route_eco.tcl $(FLOW_RESULTS)/6_final.odb
+
+# Redone when the content of an input changes.
 eco-layout: eco-netlist
+	sha256sum $(ECO_LAYOUT_INPUTS) > $(ECO_LAYOUT)/inputs.sha256.new
+	if cmp -s $(ECO_LAYOUT)/inputs.sha256.new $(ECO_LAYOUT)/inputs.sha256 && [ -f $(ECO_LAYOUT)/eco_final.gds ]; \
+	then rm $(ECO_LAYOUT)/inputs.sha256.new; \
+	else rm -f $(ECO_LAYOUT)/inputs.sha256 && $(MAKE) --no-print-directory eco-change \
+	  && mv $(ECO_LAYOUT)/inputs.sha256.new $(ECO_LAYOUT)/inputs.sha256; fi
+
+eco-change:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
