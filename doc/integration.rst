@@ -416,3 +416,48 @@ The last line gives the count of registers checked and of those outside
 their slice, which reads ``slices: 2764 registers checked, 0 outside their
 slice`` on the routed DEF of run flow-5. The check exits 1 when any register
 is outside its slice or when the layout holds no scripted register.
+
+
+9 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with the change of the FLUKE-CORR Release 1.1
+ECO, made on the routed database of release 1.0. The outline, every pin,
+the pin order and the place of every cell of release 1.0 are unchanged, so
+the chip's floorplan, pin plan and keep-outs of Sections 1.1 and 1.2 stand.
+What changes for the chip is given in the following table. The figures are
+measured on the ECO layout of run eco-1.
+
+==========================  ================================================
+Item                        Change
+==========================  ================================================
+Register map                THRESHOLD at 0x06 (32 bits, RW, reset 0 by the
+                            core reset). Addresses 0x07 and above answer
+                            status 01 (Interface Specification, Section 6.1).
+Detection word              Bit 108 is 1 when the peak power is at least
+                            THRESHOLD (Interface Specification, Section 6.5).
+                            With THRESHOLD at its reset value every
+                            detection carries 1 there.
+Ring access                 Unchanged in timing. A read of THRESHOLD returns
+                            32 bits, where every other register returns its
+                            low byte and zeros.
+Scan chains                 Chains 0 to 18 hold 338 or 339 registers (334 or
+                            335 in release 1.0), chain 19 holds 82 as before.
+                            The inversion of chains 0 to 7 and 11 to 18
+                            changes with their length (table below).
+Port timing                 The same ports and budgets. ``det_tdata[108]``
+                            now comes from its output register like the
+                            other bits. Setup at SS is +19.4 ps and hold at
+                            FF +11.4 ps (run eco-1).
+Clock tree                  Insertion of ``clk`` at SS 269.1 ps, skew
+                            29.5 ps, clock-pin slew at TT 51.1 ps (run eco-1).
+Views                       Built into ``build/views_eco/`` by ``make
+                            views``, held to the same checks, and with the
+                            same LEF outline and pins as release 1.0.
+==========================  ================================================
+
+Pattern generation must take the chains of release 1.1 from its own
+scan-inserted netlist. They are listed in the following table, which ``make
+scan-table`` generates from the routed netlist of the ECO layout.
+
+.. include:: scan_chains_1_1.rst
