@@ -169,7 +169,7 @@ files     = ["build/eco/src/tb/fluke_corr_tb.sv", "build/eco/src/tb/gating/gatin
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=integ1", "+test=integ256", "+test=weak_return",
              "+test=neighbors", "+test=ties", "+test=bypass", "+test=framing",
-             "+test=code_reload", "+test=resets",
+             "+test=code_reload", "+test=threshold", "+test=resets",
              "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]
 
 #-------------------------------------------------------------------------------
