@@ -15,8 +15,10 @@ FLUKE-CORR Design Review
 The plan was reviewed against the requirements before any design work, and
 the following table gives each finding with its failing case, severity, fix
 and covering test. R1 to R10 are the findings of FLUKE-CORR Architecture
-Plan: Design Review Findings, S1 to S6 those of the second review, and F1
-was found later by the sign-off crossing check. Spec
+Plan: Design Review Findings, S1 to S6 those of the second review, F1
+was found later by the sign-off crossing check, and C1 to C4 are the
+findings of the review of the release 1.1 change (FLUKE-CORR Release 1.1
+ECO) against the released design. Spec
 and Interface refer to sections of the FLUKE-CORR Correlator Bank
 Specification and the FLUKE-CORR Interface Specification, and names in code
 type are runs of the top-level testbench.
@@ -134,4 +136,28 @@ F1   ``rst_n`` falls just before     Serious   Capture takes beats on its    Sig
      170 registers and could leave             before the synchronized       reset edge.
      them metastable.                          reset arrives is cleared
                                                with the rest.
+C1   The new registers, stitched    Serious   Each core chain takes a       Routed target check on the
+     into the nearest chain,                   group of its own strip, so    ECO layout (core chains 338
+     lengthen it from 335 to about             the chains end at 338 or      to 339), and the scan shift
+     367 and break the chain                   339. The ECO writes the       on its netlist at the
+     spread of 4. The scan shift               lengths where the scan shift  lengths of the target
+     check reads the lengths from              check reads them (Release     netlist (runs eco-1 and
+     the placement log, which the              1.1 ECO, Sections 2 and 3).   signoff-10).
+     ECO does not write.
+C2   A pair waiting for a full      Serious   The compare is made at the    ``threshold``, group
+     output buffer is pushed after             end of the peak search and    "threshold while a pair
+     STATUS.idle rises. A compare              the flags are carried with    waits", and group
+     at the push judges it against             the peaks (Interface 6.5).    "threshold compare edge"
+     a THRESHOLD written after its                                           for writes one cycle
+     integration ended.                                                      before, at and after the
+                                                                             compare edge.
+C3   CI judged coverage and         Moderate  CI runs the bench, coverage   ``make eco-function`` in
+     mutants only on the frozen                and mutants of the ECO        ``make test``.
+     design, so a ``>=`` to ``>``              configuration.
+     mutant of the flag could land
+     unseen.
+C4   THRESHOLD 0xFFFFFFFF with a    Minor     The flag is tested at P - 1,  ``threshold``, group
+     power one above, or 0 with a              P and P + 1 around a peak P   "detections threshold".
+     power one below, cannot occur             of the model, and at 0,
+     at the ports.                             0x80000001 and 0xFFFFFFFF.
 ===  ==============================  ========  ============================  ============================

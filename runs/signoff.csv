@@ -13,3 +13,17 @@ fluke_corr,setup_slack_ns,0.022228
 fluke_corr,synth_cells,32279
 fluke_corr,timed_endpoints,29072
 fluke_corr,wire_length_um,487639
+fluke_corr_eco,bench_period_cycles,5683
+fluke_corr_eco,cell_area_um2,5993.74
+fluke_corr_eco,core_area_um2,29863
+fluke_corr_eco,die_area_um2,31418.3
+fluke_corr_eco,excepted_endpoints,1222
+fluke_corr_eco,exceptions,20
+fluke_corr_eco,hold_slack_ns,0.011413
+fluke_corr_eco,max_delays_ns,1
+fluke_corr_eco,period_ns,1
+fluke_corr_eco,power_mw,63.5956
+fluke_corr_eco,setup_slack_ns,0.017674
+fluke_corr_eco,synth_cells,32694
+fluke_corr_eco,timed_endpoints,29336
+fluke_corr_eco,wire_length_um,504652

@@ -98,9 +98,9 @@ xreset-netlist: $(SIM_NETLIST) $(CELLS_OTHER)
 # Clock gating on the RTL
 #-------------------------------------------------------------------------------
 # The top-level testbench runs once for each entry of design.json, with a
-# probe on every clock gate cell. The bench reads its cases from tests/cases
-# below the folder that it runs in, so it runs in the folder of SIM_DESIGN,
-# with absolute paths, and a patched copy reads its own cases.
+# probe on every clock gate cell. It runs from the project's root, as the
+# sign-off bench does: release 1.0's bench reads tests/cases there, and the
+# patched copy's bench names the folder of the cases that its model wrote.
 GATING_DIR    := $(CHECKS_SIM_DIR)/gating
 GATING_TB     := $(addprefix $(SIM_ROOT)tb/,fluke_corr_tb.sv gating/gating_pkg.sv gating/gate_probe.sv \
                  gating/gating_monitor.sv gating/fluke_corr_gating_tb.sv)
@@ -116,8 +116,8 @@ gating:
 	while read -r args; do \
 	  runs=$$((runs + 1)); \
 	  log=$(GATING_DIR)/run$$runs.log; \
-	  (cd $(or $(SIM_ROOT),.) && $(SIMULATE) --top fluke_corr_gating_tb $(GATING_FILES) \
-	    $$args +period_ns=$(GATING_PERIOD) +gating_report) > $$log 2>&1; \
+	  $(SIMULATE) --top fluke_corr_gating_tb $(GATING_FILES) \
+	    $$args +period_ns=$(GATING_PERIOD) +gating_report > $$log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
 	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \
