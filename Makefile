@@ -69,8 +69,9 @@ targets: place
 # Coverage and mutants run on release 1.1's patched design, which is the one
 # that changes. Release 1.0's were frozen and recorded at its release run,
 # and running both sets would take CI well past 20 minutes, so release 1.0
-# keeps only its bench here.
-test ci: model unit bench eco-function place early targets equivalence
+# keeps only its bench here. The directed mutants of the change run too
+# (half a minute), since the drawn ones seldom fall on its few lines.
+test ci: model unit bench eco-function eco-mutants place early targets equivalence
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout

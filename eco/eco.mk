@@ -115,9 +115,23 @@ eco-signoff: eco-layout eco-timing
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	exit $$status
 
 # The bench, its coverage and the mutants on the patched design, as CI runs them
 eco-function: eco-source
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/eco_function
+
+# Directed mutants of the change: each line of the list is made wrong in a
+# copy of the patched RTL, and some run of the bench must fail on it. The
+# threshold run goes first, since it was written for the change.
+ECO_MUTANTS      ?= tests/cases/eco_mutants/mutants.toml
+ECO_MUTANTS_DIR  ?= $(ECO_DIR)/mutants
+ECO_MUTANTS_JOBS ?= 4
+
+.PHONY: eco-mutants
+eco-mutants: eco-source
+	$(PYTHON) scripts/eco_mutants.py --list $(ECO_MUTANTS) --design $(ECO_SRC)/design.json \
+	  --source $(ECO_SRC) --out $(ECO_MUTANTS_DIR) --simulate "$(SIMULATE)" \
+	  --extra $(CELLS_SEQ) --first +test=threshold --jobs $(ECO_MUTANTS_JOBS)

@@ -207,6 +207,14 @@ max    = 1500
 #-------------------------------------------------------------------------------
 # Planted faults of the own checks on the ECO layout
 #-------------------------------------------------------------------------------
+# A mutant that changes nothing must survive the directed mutants of the
+# change, so that their check fails.
+[[fault]]
+name    = "eco_mutant_that_changes_nothing"
+patch   = "tests/cases/faults/eco_mutant_no_change.patch"
+command = "make --no-print-directory eco-mutants"
+says    = "FAIL eco mutants"
+
 # Faults on the routed layout run with --release only.
 [[fault]]
 name    = "eco_scan_register_left_out"
