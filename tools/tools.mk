@@ -31,3 +31,6 @@ LAYOUT_TOOLS := OPENROAD_EXE=$(LAYOUT_EXE) \
 #-------------------------------------------------------------------------------
 ECO_TOOLS := ECO_NETLIST_TCL=$(abspath tools/eco_netlist.tcl) \
 	ECO_REPAIR_TCL=$(abspath tools/route_eco.tcl)
+
+# The netlist update's summary lines, which the ECO prints after its own
+ECO_TOOL_LINES := ECO-00
