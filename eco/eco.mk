@@ -89,7 +89,7 @@ eco-change:
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco > $(ECO_LAYOUT)/eco.log 2>&1
 	[ -f $(ECO_RESULTS)/6_1_fill.odb ] || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
-	grep -E 'ECO cells|ECO-00' $(ECO_LAYOUT)/eco.log
+	grep -E 'ECO cells|$(ECO_TOOL_LINES)' $(ECO_LAYOUT)/eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 \
 	  || { tail -30 $(ECO_LAYOUT)/final.log; exit 1; }

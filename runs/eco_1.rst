@@ -1,0 +1,104 @@
+..
+   ============================================================================
+   eco_1.rst
+   Release 1.1 ECO on the release 1.0 layout
+   ============================================================================
+
+====================================
+Run eco-1: Release 1.1 Functional ECO
+====================================
+
+1 Cause
+=======
+
+Release 1.1 adds the THRESHOLD register and the detection flag in bit 108
+(FLUKE-CORR Interface Specification, Section 6.5) after RTL freeze. The
+change is made on the routed database of release 1.0 (flow-5) by the script
+``eco/eco.tcl``, from the patches in ``eco/`` (FLUKE-CORR Release 1.1 ECO).
+Run eco-1 is the ECO layout of commit 28bf73a, whose layout inputs no later
+commit changes; ``make eco-layout`` rebuilt it with the same 489 cells on a
+clean checkout (signoff-10).
+
+2 Tries and fixes
+=================
+
+The first layouts showed the following misses, each fixed at its cause
+before eco-1. The figures are the router's own or the project's checks on
+each try.
+
+- A single-cycle 32-bit compare was synthesized as a chain of 16 OA332
+  gates and missed setup at SS by 419 ps (OpenSTA on the router's SPEF).
+  The repair on routed wires cannot restructure it. The compare was split
+  over two cycles in the RTL patch, which the schedule allows.
+- The first target netlist wrote the SRAMs' bus pins as single nets, and
+  the netlist update removed 2,455 cells. Written as concatenations, it
+  removed 39.
+- The clock match took ``clknet_leaf_*_clk``, which also matches the ring
+  tree's leaves, so four read-data registers were clocked by ``ring_clk``.
+  Sign-off's equiv, rtl, crossings and clocks checks failed on them
+  (``u_regs.read_data[12]`` and three more). The match is now exact.
+- The netlist update put 95 new cells into the engine's slice groups, and
+  the legalizer moved 21 registers into slice rows up to 44 um from their
+  strips. The cells are now taken out of the groups and the registers
+  placed on free gaps of their strips and locked.
+- The groups of the engine's band lie up to 45 um from the ungated core
+  tree. Hung on a far leaf, clock-path slew reached 80.3 ps at SS against
+  80 ps, and six new buffers on one parent net gave 88.4 ps. New leaf
+  buffers beside the tree's leaves, two at most on a parent net, gave
+  75.9 ps.
+
+3 Figures
+=========
+
+The following table compares release 1.0 (signoff-6) with release 1.1 on
+the ECO layout (sign-off run signoff-9 and the own checks of signoff-10).
+
+===============================  ================  ================
+Figure                           Release 1.0       Release 1.1
+===============================  ================  ================
+Setup at SS                      +22.2 ps          +17.7 ps
+Hold at FF                       +11.4 ps          +11.4 ps
+Clock-pin slew at TT             37.1 ps           38.2 ps
+Clock-path slew at SS (own)      72.0 ps           75.9 ps
+Skew, insertion of clk at SS     33.5, 311.9 ps    40.3, 312.0 ps
+                                 (own)             (own)
+Placed cells                     40,953            41,403
+Cell area                        5,936 um2         5,994 um2
+Utilization, routed              55.7%             55.9%
+Core scan chains                 334 to 335        338 to 339
+Registers                        6,448             6,514
+Cells added, removed             n/a               489, 39
+Cells resized, moved             n/a               0, 0
+Nets rerouted                    n/a               1,165
+DRC, LVS                         clean             clean
+===============================  ================  ================
+
+Of the 489 cells added, 66 are the new registers, 7 new leaf clock buffers,
+and the rest the change's gates and the repair's hold and drive buffers.
+The following lines are from the ECO script's log and the sign-off report;
+the netlist update's own lines are in tools/README.rst, Section 3.9.
+
+.. code-block:: text
+
+   ECO cells: 489 added, 39 removed, 0 resized, 0 moved
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 39 changes
+
+4 Not met or not checked
+========================
+
+- Setup at SS fell from +22.2 to +17.7 ps. The worst path at SS is the
+  port path from ``rst_n`` to ``det_tvalid`` (+17.7 ps), and the worst
+  register path the engine's product path
+  ``u_engine.u_operand.operand[18]`` to ``u_engine.g_cmul[0].u_cmul``
+  (+19.7 ps); neither passes through the new logic. In the shift mode the
+  worst setup path ends at ``u_regs.threshold[21]`` (+111.6 ps at SS).
+- Clock-path slew at SS is 75.9 ps, under the 80 ps limit but over the
+  70 ps that the flow builds to, at the SRAM clock buffer of the code store,
+  whose parent net took two new leaf buffers.
+- The new gates were placed by the legalizer, which moves cells towards
+  their nets on a routed layout, up to 31 um from their first places. Only
+  the registers are held to their strips.
+- Global routing of the ECO starts from a fresh global route of the whole
+  design, which the router reports as over its derated capacity on many
+  edges, as on release 1.0. Detailed routing ends with no violation.
