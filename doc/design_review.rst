@@ -151,11 +151,11 @@ C2   A pair waiting for a full      Serious   The compare is made at the    ``th
      a THRESHOLD written after its                                           for writes one cycle
      integration ended.                                                      before, at and after the
                                                                              compare edge.
-C3   CI judged coverage and         Moderate  CI runs the bench, coverage   ``make eco-function`` in
-     mutants only on the frozen                and mutants of the ECO        ``make test``.
-     design, so a ``>=`` to ``>``              configuration.
-     mutant of the flag could land
-     unseen.
+C3   CI judged coverage and         Moderate  CI runs the bench, coverage   ``make eco-function`` and
+     mutants only on the frozen                and mutants of the ECO        ``make eco-mutants`` in
+     design, so a ``>=`` to ``>``              configuration, and 21         ``make test``; the mutant
+     mutant of the flag could land             directed mutants of the       ``low_half_ge_to_gt`` is
+     unseen.                                   change.                       caught by ``threshold``.
 C4   THRESHOLD 0xFFFFFFFF with a    Minor     The flag is tested at P - 1,  ``threshold``, group
      power one above, or 0 with a              P and P + 1 around a peak P   "detections threshold".
      power one below, cannot occur             of the model, and at 0,
