@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 0c31f17..f984ece 100644
+index 0c31f17..6c04bad 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,12 +22,15 @@ holds ``scan_en`` and ``test_mode`` at 0. Every register access goes through
@@ -148,16 +148,26 @@ index 0c31f17..f984ece 100644
                                              every run. It catches the mutant in
                                              sign-off's mutant check and in
                                              ``make gating``, and the planted
-@@ -258,7 +337,7 @@ cycle, not only at a period start           one cycle late. The oldest half of
+@@ -257,8 +336,17 @@ cycle, not only at a period start           one cycle late. The oldest half of
+                                             those reads alone.
  ==========================================  ==================================
  
++On the patched design of release 1.1, the mutant check of the
++configuration ``fluke_corr_eco`` draws no mutant from the lines of the
++change, and leaves five survivors, all of the table above: the power
++unit's ``im_low_sq_q[1]``, the saturation compare, ``ws_wr_addr``, the
++forward passes that also write the spectrum store, and ``half``. The lines
++of the change are held by the 21 directed mutants of ``make eco-mutants``
++(``tests/cases/eco_mutants/mutants.toml``), each of which the threshold run
++catches.
++
  
 -7 Running
 +8 Running
  =========
  
  The testbench is built with Verilator from the project's root. The SRAM
-@@ -278,7 +357,7 @@ write into the old word and so breaks every read-modify-write of the
+@@ -278,7 +366,7 @@ write into the old word and so breaks every read-modify-write of the
  accumulators.
  
  
