@@ -105,8 +105,8 @@ Step  Action
 5     Every cell of release 1.0 and every new register is set LOCKED, and
       the new gates are legalized.
 6     Each group takes the leaf clock net of the nearest leaf buffer of the
-      ungated core tree if that buffer is within 15 um and its net has
-      taken fewer than four new registers. Otherwise the group gets a new
+      ungated core tree if that buffer is within 15 um and its net then
+      takes four new registers at most. Otherwise the group gets a new
       leaf buffer, of the same cell and on the same parent net as the
       nearest leaf buffer and beside it, which later groups within 15 um
       share up to twelve registers. A parent net takes two new buffers at
@@ -150,13 +150,28 @@ following items.
   placement to release 1.0's routed DEF. No cell of release 1.0 may move
   or be removed, except the 39 gates listed with their reason. Fill is not
   compared.
-- Goals on the ECO figures: no cell moved, at most 600 cells added and at
+- Goals on the ECO figures: no cell moved, at most 700 cells added and at
   most 1,500 nets rerouted.
 - ``equiv`` compares the ECO layout with the synthesized patched RTL, and
   ``rtl`` with the patched RTL.
 
 ``make eco-signoff`` runs the change, the timing report, the sign-off
-command and every own check of Section 5 of the README on the ECO layout,
-and ``make signoff`` runs it after release 1.0's sign-off. CI runs the
-bench, coverage and mutants of this configuration (``make
-eco-function``).
+command, every own check (``make own-checks``) on the ECO layout and the
+directed mutants below, and ``make signoff`` runs it after release 1.0's
+sign-off. CI runs the bench, coverage and mutants of this configuration
+(``make eco-function``) and the directed mutants.
+
+The sign-off mutant check draws 50 mutants over the whole design, which
+seldom fall on the few lines of the change. ``make eco-mutants`` therefore
+makes each of the 21 mutants of ``tests/cases/eco_mutants/mutants.toml``
+in a copy of the patched RTL, one at a time: every operator and bit range
+of the compare, its enable one cycle early or late, a compare at the push,
+the flag stuck or swapped between pixels, the register's reset, write
+bits, read path and address decode. The script
+``scripts/eco_mutants.py`` runs the bench on each, the threshold run
+first, and fails unless some run fails on every mutant and every run
+passes with none. All 21 are caught by the threshold run. A compare in
+every cycle was left out of the list, because the flag register takes
+the halves only in the cycle after the search ends, when they hold the
+design's values, so no output can differ. A planted mutant that changes
+nothing (``eco_mutant_that_changes_nothing``) makes the check fail.

@@ -347,8 +347,8 @@ stage and any inverter on the path. The first register is the one next to
 8 Hand-off Views
 ================
 
-Every view is built into ``build/views/`` by ``make views`` after ``make
-finish``, or as the last step of ``make signoff``. The views are not
+Every view of release 1.0 is built into ``build/views/`` by ``make views``
+after ``make finish``, or as a step of ``make signoff``. The views are not
 committed. The files are listed in the following table.
 
 =====================  ========================================
@@ -389,6 +389,15 @@ set of rules for every corner, so one SPEF serves both timing views.
   names no net or instance that the netlist lacks.
 - Every instance of the netlist is a DEF component of the same cell, and the
   top cell of the GDS spans the die.
+- Every simple attribute of both Liberty views ends with its semicolon.
+  OpenROAD's timing model writer leaves the one of ``area`` out, so the
+  view build adds it before the check.
+
+``make views`` builds and checks the views of both releases: those of
+release 1.0 into ``build/views/`` and those of release 1.1 (Section 9) into
+``build/views_eco/``. The release 1.1 LEF must also have the outline and
+every pin, with its direction, use, layer and shapes, of the release 1.0
+LEF.
 
 8.1 Bit-Slice Check
 -------------------
@@ -445,16 +454,49 @@ Scan chains                 Chains 0 to 18 hold 338 or 339 registers (334 or
                             335 in release 1.0), chain 19 holds 82 as before.
                             The inversion of chains 0 to 7 and 11 to 18
                             changes with their length (table below).
-Port timing                 The same ports and budgets. ``det_tdata[108]``
-                            now comes from its output register like the
-                            other bits. Setup at SS is +19.4 ps and hold at
-                            FF +11.4 ps (run eco-1).
-Clock tree                  Insertion of ``clk`` at SS 269.1 ps, skew
-                            29.5 ps, clock-pin slew at TT 51.1 ps (run eco-1).
+Port timing                 The same ports, clocks and budgets. The
+                            rerouted nets and new clock buffers move some
+                            figures of Section 2.3 (table below).
+Clock tree                  Seven new leaf buffers on the ungated ``clk``
+                            tree. Liberty insertion of ``clk`` 237.2 to
+                            284.2 ps at SS and 127.3 to 161.7 ps at FF;
+                            register skew 40.3 ps and insertion up to
+                            312.0 ps at SS (own clock check, run
+                            signoff-10); clock-pin slew at TT 38.2 ps
+                            (sign-off, run release-2).
 Views                       Built into ``build/views_eco/`` by ``make
                             views``, held to the same checks, and with the
                             same LEF outline and pins as release 1.0.
 ==========================  ================================================
+
+The port timing figures of Section 2.3 that moved by more than 1 ps are
+given in the following table, from the Liberty views of both releases
+(``scripts/layout/port_timing.py build/views`` and ``build/views_eco``,
+layout of run eco-1). Every other figure moved by 1 ps or less. All the
+budgets of Sections 4, 5 and 7 still hold with the release 1.1 figures.
+
+=============================  ===============  ===========  ===========
+Ports                          Figure           Release 1.0  Release 1.1
+=============================  ===============  ===========  ===========
+``smp_tdata``                  setup SS         -16.8 ps     -10.5 ps
+``smp_tvalid``, ``smp_tlast``, setup SS, FF     166.9 ps,    197.7 ps,
+``smp_tid``                                     86.1 ps      101.0 ps
+``det_tready``                 hold SS, FF      140.9 ps,    158.7 ps,
+                                                74.6 ps      82.5 ps
+``ft_in``                      setup SS         -29.0 ps     -22.6 ps
+``ring_in_data``,              setup SS, FF     491.6 ps,    562.8 ps,
+``ring_in_valid``                               241.6 ps     269.5 ps
+``det_tdata``, ``det_tvalid``  longest SS, FF   497.7 ps,    505.7 ps,
+                                                256.7 ps     260.3 ps
+``smp_tready``                 longest SS, FF   574.3 ps,    576.8 ps,
+                                                311.2 ps     312.6 ps
+``scan_out[19]``               longest SS       362.5 ps     365.3 ps
+``clk`` insertion              Liberty SS       240.4 to     237.2 to
+                                                284.1 ps     284.2 ps
+=============================  ===============  ===========  ===========
+
+The feedthrough keeps 511.6 ps of setup margin at SS (518.1 ps in
+release 1.0, Section 4).
 
 Pattern generation must take the chains of release 1.1 from its own
 scan-inserted netlist. They are listed in the following table, which ``make

@@ -52,3 +52,58 @@ The following remain open or estimated in release 1.0.
 - The flow's timer reads port-to-port paths up to 45 ps pessimistically
   against sign-off, for a cause in the router's timer.
 - Capture at speed is not timed. Only the shift mode of scan is.
+
+
+2 Release 1.1
+=============
+
+Release 1.1 adds the THRESHOLD register at address 0x06 and the detection
+flag in bit 108 of each detection word (FLUKE-CORR Interface Specification,
+Sections 6.1 and 6.5; FLUKE-CORR Correlator Bank Specification, revision
+1.1). Addresses 0x07 and above answer status 01, the register read data is
+32 bits wide, and every other field, the ring access timing and the
+throughput are unchanged. The change is a functional ECO on the routed
+database of release 1.0 (``doc/eco.rst``), and the release commit and the
+runs that signed it off are named in the README.
+
+The RTL, model and testbench of release 1.0 stay frozen. The change is the
+patches in ``eco/``, which make applies to a copy, and release 1.0 and its
+views are still built as in Section 1. The release 1.1 items are those of
+the following table, and every other item of Section 1 applies to both
+releases.
+
+=========================  ==================================================
+Item                       Source
+=========================  ==================================================
+GDS, LEF, Liberty SS and   ``build/views_eco/``, as in Section 1, by ``make
+FF, netlist, SPEF, SDC,    views``; the LEF has release 1.0's outline and
+slice script               pins
+Routed database            ``build/eco/layout/eco_final.odb`` (``make
+                           eco-layout``)
+Specification              ``doc/spec.rst`` and ``doc/interface.rst``,
+                           revision 1.1 sections
+Integration notes          ``doc/integration.rst``, Section 9, with the scan
+                           chain table ``doc/scan_chains_1_1.rst``
+Change record              ``doc/eco.rst``, ``runs/eco_1.rst``
+Sign-off configuration     ``signoff/fluke_corr_eco.toml``
+=========================  ==================================================
+
+The following remain open or estimated in release 1.1, besides those of
+release 1.0.
+
+- Clock-path slew at SS is 75.9 ps at the code store's SRAM clock buffer,
+  under the 80 ps limit but over the 70 ps that the flow of release 1.0
+  builds to, since the new leaf buffers load its parent net.
+- Setup at SS fell from +22.2 ps to +17.7 ps, on the port path from
+  ``rst_n`` to ``det_tvalid``. Its cells and delay are as in release 1.0,
+  it is timed from the latest clock pin of the core tree, which arrives
+  5.1 ps later on the ECO layout (``u_engine.word_data[2]``, 294.2 ps,
+  against 289.1 ps).
+- The new gates were placed by the legalizer, up to 31 um from their
+  first places. Only the registers are held to their strips.
+- The ECO's global route starts from a fresh global route of the whole
+  layout, which is over its derated capacity as in release 1.0. Detailed
+  routing is clean.
+- The sign-off mutant draw seldom falls on the change. The 21 directed
+  mutants of ``make eco-mutants`` are all caught; they are a list written
+  for the change, not a draw.

@@ -93,6 +93,11 @@ the netlist update's own lines are in tools/README.rst, Section 3.9.
   ``u_engine.u_operand.operand[18]`` to ``u_engine.g_cmul[0].u_cmul``
   (+19.7 ps); neither passes through the new logic. In the shift mode the
   worst setup path ends at ``u_regs.threshold[21]`` (+111.6 ps at SS).
+  The port path has the same cells and delay (138.1 ps) as in
+  release 1.0, and is timed from the latest clock pin of the core tree,
+  which arrives 5.1 ps later (``u_engine.word_data[2]`` at 294.2 ps,
+  against ``u_peak.slot_valid_q[1]`` at 289.1 ps; sign-off setup reports
+  of runs release-1 and signoff-9).
 - Clock-path slew at SS is 75.9 ps, under the 80 ps limit but over the
   70 ps that the flow builds to, at the SRAM clock buffer of the code store,
   whose parent net took two new leaf buffers.
