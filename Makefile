@@ -76,8 +76,11 @@ test ci: model unit bench eco-function eco-mutants place early targets equivalen
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
 #-------------------------------------------------------------------------------
-# The command runs first, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed. The
+# Release 1.0: the command runs first, then the project's own checks of what
+# it does not measure. Release 1.1 follows: the ECO on release 1.0's routed
+# database, its sign-off configuration, the own checks on the ECO layout and
+# the directed mutants of the change (eco-signoff). Every step runs, and the
+# target fails if any of them failed. The
 # floorplan and placement DEF files are made for the planted faults that read
 # them, since finish writes neither.
 signoff: floorplan place finish
