@@ -135,3 +135,9 @@ eco-mutants: eco-source
 	$(PYTHON) scripts/eco_mutants.py --list $(ECO_MUTANTS) --design $(ECO_SRC)/design.json \
 	  --source $(ECO_SRC) --out $(ECO_MUTANTS_DIR) --simulate "$(SIMULATE)" \
 	  --extra $(CELLS_SEQ) --first +test=threshold --jobs $(ECO_MUTANTS_JOBS)
+
+# Placement picture of the ECO layout, with the added cells in magenta
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $(ECO_LAYOUT)/eco_final.def \
+	  $(PICTURE_DIR)/layout_eco.png --lef $(PICTURE_LEFS) --highlight $(ECO_REPORTS)/eco_changes.txt

@@ -4,7 +4,9 @@
 # ==============================================================================
 """Draw a placed or routed DEF as a PNG: cell density in grey, SRAMs in blue
 with their 2 um halos, slice regions in green and, where a global-route
-congestion report is given, each overflowing gcell in red."""
+congestion report is given, each overflowing gcell in red. Where a list of
+changes is given (lines "added NAME MASTER"), each added cell is drawn in
+magenta, at least 1.5 um wide so that it shows."""
 
 import argparse
 import re
@@ -82,6 +84,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--congestion", help="global-route congestion report")
+    parser.add_argument("--highlight", help="list of changes whose added cells are drawn")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -133,10 +136,25 @@ def main():
         for (x0, y0, x1, y1), overflow in read_congestion(args.congestion):
             paint(x0 - 1, y0 - 1, x1 + 1, y1 + 1, (230, 0, 0) if overflow > 1 else (255, 110, 0))
             total += overflow
+    added = []
+    if args.highlight:
+        names = {line.split()[1] for line in open(args.highlight) if line.split()[:1] == ["added"]}
+        boxes = {name: (x, y, master) for name, master, x, y, _ in components}
+        missing = sorted(names - set(boxes))
+        if missing:
+            sys.exit(f"floorplan_map: {len(missing)} added cells are not in the DEF, first {missing[0]}")
+        for name in sorted(names):
+            x, y, master = boxes[name]
+            w, h = sizes[master]
+            cx, cy = x + w / 2, y + h / 2
+            half_w, half_h = max(w, 1.5) / 2, max(h, 1.5) / 2
+            paint(cx - half_w, cy - half_h, cx + half_w, cy + half_h, (220, 0, 200))
+            added.append(name)
     paint(die[0], die[1], die[2], die[3], (0, 0, 0), outline=True)
     write_png(args.png_file, width, height, pixels)
     print(f"{args.png_file}: {len(components)} components, {len(macros)} SRAMs, "
-          f"{len(regions)} slice regions" + (f", overflow {total} tracks" if args.congestion else ""))
+          f"{len(regions)} slice regions" + (f", overflow {total} tracks" if args.congestion else "")
+          + (f", {len(added)} added cells" if args.highlight else ""))
 
 
 if __name__ == "__main__":
