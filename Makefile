@@ -26,11 +26,12 @@ all: test
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# The committed cases must equal a fresh run of their generator.
+# The committed cases must equal a fresh run of their generator. The planted
+# faults and the directed mutants of release 1.1 are written by hand.
 model:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --output build/model/cases
-	diff -r -x faults tests/cases build/model/cases
+	diff -r -x faults -x eco_mutants tests/cases build/model/cases
 	$(PYTHON) model/check_weak_return.py
 	$(PYTHON) model/bypass_faults.py
 

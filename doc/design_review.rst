@@ -136,27 +136,27 @@ F1   ``rst_n`` falls just before     Serious   Capture takes beats on its    Sig
      170 registers and could leave             before the synchronized       reset edge.
      them metastable.                          reset arrives is cleared
                                                with the rest.
-C1   The new registers, stitched    Serious   Each core chain takes a       Routed target check on the
+C1   The new registers, stitched     Serious   Each core chain takes a       Routed target check on the
      into the nearest chain,                   group of its own strip, so    ECO layout (core chains 338
      lengthen it from 335 to about             the chains end at 338 or      to 339), and the scan shift
-     367 and break the chain                   339. The ECO writes the       on its netlist at the
-     spread of 4. The scan shift               lengths where the scan shift  lengths of the target
-     check reads the lengths from              check reads them (Release     netlist (runs eco-1 and
-     the placement log, which the              1.1 ECO, Sections 2 and 3).   signoff-10).
-     ECO does not write.
-C2   A pair waiting for a full      Serious   The compare is made at the    ``threshold``, group
+     367 and break the chain spread            339. The ECO writes the       on its netlist at the
+     of 4. The scan shift check                lengths where the scan shift  lengths of the target
+     reads the lengths from the                check reads them (Release     netlist (runs eco-1 and
+     placement log, which the ECO              1.1 ECO, Sections 2 and 3).   signoff-10).
+     does not write.
+C2   A pair waiting for a full       Serious   The compare is made at the    ``threshold``, group
      output buffer is pushed after             end of the peak search and    "threshold while a pair
-     STATUS.idle rises. A compare              the flags are carried with    waits", and group
-     at the push judges it against             the peaks (Interface 6.5).    "threshold compare edge"
-     a THRESHOLD written after its                                           for writes one cycle
-     integration ended.                                                      before, at and after the
-                                                                             compare edge.
-C3   CI judged coverage and         Moderate  CI runs the bench, coverage   ``make eco-function`` and
-     mutants only on the frozen                and mutants of the ECO        ``make eco-mutants`` in
-     design, so a ``>=`` to ``>``              configuration, and 21         ``make test``; the mutant
-     mutant of the flag could land             directed mutants of the       ``low_half_ge_to_gt`` is
-     unseen.                                   change.                       caught by ``threshold``.
-C4   THRESHOLD 0xFFFFFFFF with a    Minor     The flag is tested at P - 1,  ``threshold``, group
+     STATUS.idle rises. A compare              the flags are carried with    waits", and group "threshold
+     at the push judges it against             the peaks (Interface 6.5).    compare edge" for writes one
+     a THRESHOLD written after its                                           cycle before, at and after
+     integration ended.                                                      the compare edge; directed
+                                                                             mutant ``compare_at_push``.
+C3   CI judged coverage and mutants  Moderate  CI runs the bench, coverage   ``make eco-function`` and
+     only on the frozen design, so             and mutants of the ECO        ``make eco-mutants`` in
+     a ``>=`` to ``>`` mutant of               configuration, and 21         ``make test``; the mutant
+     the flag could land unseen.               directed mutants of the       ``low_half_ge_to_gt`` is
+                                               change.                       caught by ``threshold``.
+C4   THRESHOLD 0xFFFFFFFF with a     Minor     The flag is tested at P - 1,  ``threshold``, group
      power one above, or 0 with a              P and P + 1 around a peak P   "detections threshold".
      power one below, cannot occur             of the model, and at 0,
      at the ports.                             0x80000001 and 0xFFFFFFFF.

@@ -463,7 +463,7 @@ Clock tree                  Seven new leaf buffers on the ungated ``clk``
                             register skew 40.3 ps and insertion up to
                             312.0 ps at SS (own clock check, run
                             signoff-10); clock-pin slew at TT 38.2 ps
-                            (sign-off, run release-2).
+                            (sign-off, run release-3).
 Views                       Built into ``build/views_eco/`` by ``make
                             views``, held to the same checks, and with the
                             same LEF outline and pins as release 1.0.
@@ -475,25 +475,25 @@ given in the following table, from the Liberty views of both releases
 layout of run eco-1). Every other figure moved by 1 ps or less. All the
 budgets of Sections 4, 5 and 7 still hold with the release 1.1 figures.
 
-=============================  ===============  ===========  ===========
-Ports                          Figure           Release 1.0  Release 1.1
-=============================  ===============  ===========  ===========
-``smp_tdata``                  setup SS         -16.8 ps     -10.5 ps
-``smp_tvalid``, ``smp_tlast``, setup SS, FF     166.9 ps,    197.7 ps,
-``smp_tid``                                     86.1 ps      101.0 ps
-``det_tready``                 hold SS, FF      140.9 ps,    158.7 ps,
-                                                74.6 ps      82.5 ps
-``ft_in``                      setup SS         -29.0 ps     -22.6 ps
-``ring_in_data``,              setup SS, FF     491.6 ps,    562.8 ps,
-``ring_in_valid``                               241.6 ps     269.5 ps
-``det_tdata``, ``det_tvalid``  longest SS, FF   497.7 ps,    505.7 ps,
-                                                256.7 ps     260.3 ps
-``smp_tready``                 longest SS, FF   574.3 ps,    576.8 ps,
-                                                311.2 ps     312.6 ps
-``scan_out[19]``               longest SS       362.5 ps     365.3 ps
-``clk`` insertion              Liberty SS       240.4 to     237.2 to
-                                                284.1 ps     284.2 ps
-=============================  ===============  ===========  ===========
+==============================  ===============  ===========  ===========
+Ports                           Figure           Release 1.0  Release 1.1
+==============================  ===============  ===========  ===========
+``smp_tdata``                   setup SS         -16.8 ps     -10.5 ps
+``smp_tvalid``, ``smp_tlast``,  setup SS, FF     166.9 ps,    197.7 ps,
+``smp_tid``                                      86.1 ps      101.0 ps
+``det_tready``                  hold SS, FF      140.9 ps,    158.7 ps,
+                                                 74.6 ps      82.5 ps
+``ft_in``                       setup SS         -29.0 ps     -22.6 ps
+``ring_in_data``,               setup SS, FF     491.6 ps,    562.8 ps,
+``ring_in_valid``                                241.6 ps     269.5 ps
+``det_tdata``, ``det_tvalid``   longest SS, FF   497.7 ps,    505.7 ps,
+                                                 256.7 ps     260.3 ps
+``smp_tready``                  longest SS, FF   574.3 ps,    576.8 ps,
+                                                 311.2 ps     312.6 ps
+``scan_out[19]``                longest SS       362.5 ps     365.3 ps
+``clk`` insertion               Liberty SS       240.4 to     237.2 to
+                                                 284.1 ps     284.2 ps
+==============================  ===============  ===========  ===========
 
 The feedthrough keeps 511.6 ps of setup margin at SS (518.1 ps in
 release 1.0, Section 4).

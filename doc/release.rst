@@ -75,11 +75,11 @@ releases.
 =========================  ==================================================
 Item                       Source
 =========================  ==================================================
-GDS, LEF, Liberty SS and   ``build/views_eco/``, as in Section 1, by ``make
-FF, netlist, SPEF, SDC,    views``; the LEF has release 1.0's outline and
-slice script               pins
-Routed database            ``build/eco/layout/eco_final.odb`` (``make
-                           eco-layout``)
+GDS, LEF, Liberty SS and   ``build/views_eco/``, as in Section 1, by
+FF, netlist, SPEF, SDC,    ``make views``; the LEF has release 1.0's
+slice script               outline and pins
+Routed database            ``build/eco/layout/eco_final.odb``, by
+                           ``make eco-layout``
 Specification              ``doc/spec.rst`` and ``doc/interface.rst``,
                            revision 1.1 sections
 Integration notes          ``doc/integration.rst``, Section 9, with the scan

@@ -4,9 +4,9 @@
    Release 1.1 ECO on the release 1.0 layout
    ============================================================================
 
-====================================
+=====================================
 Run eco-1: Release 1.1 Functional ECO
-====================================
+=====================================
 
 1 Cause
 =======
@@ -51,7 +51,8 @@ each try.
 =========
 
 The following table compares release 1.0 (signoff-6) with release 1.1 on
-the ECO layout (sign-off run signoff-9 and the own checks of signoff-10).
+the ECO layout (sign-off runs signoff-9 and release-3, which agree in every
+figure, and the own checks of signoff-10).
 
 ===============================  ================  ================
 Figure                           Release 1.0       Release 1.1
@@ -107,3 +108,48 @@ the netlist update's own lines are in tools/README.rst, Section 3.9.
 - Global routing of the ECO starts from a fresh global route of the whole
   design, which the router reports as over its derated capacity on many
   edges, as on release 1.0. Detailed routing ends with no violation.
+
+
+5 Sign-off runs
+===============
+
+The following runs judged the ECO layout of eco-1 with
+``signoff/fluke_corr_eco.toml``.
+
+- signoff-9 (commit dd04ebb with the model and testbench patches, then
+  uncommitted and since committed unchanged): SIGNOFF PASS, 29 checks
+  passed, with ``--record``, which wrote the ECO's rows of
+  ``runs/signoff.csv``.
+- release-2 (commit 4aba4d9, ``--release``): SIGNOFF FAIL on the faults
+  check alone. The new planted fault of the directed mutants lacked the
+  first lines that call it a deliberate test bug. Commit af06e6a added
+  them; every other check passed with the figures of signoff-9.
+- release-3 (commit af06e6a, ``--release``, 28 minutes at ``-j 8``):
+  SIGNOFF PASS, 31 checks passed, antenna, rebuilt and levels not
+  applicable. At a release only the main bench counts for mutants: 27 of
+  30 caught (90%) and 17 of 20 in control logic (85%), the survivors being
+  those argued in the testbench notes, Section 7.
+- signoff-10 (commit af06e6a, ``make signoff`` on a clean checkout):
+  @S10TEXT@
+
+The following lines are from the report of release-3.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 175 s
+           note: placement: frozen.except allows 39 changes
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1600 s
+   PASS  faults       3 of 3 items passed, 63 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fluke_corr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The goals read cells_moved 0 (at most 0), cells_added 489 (at most 700)
+and nets_rerouted 1165 (at most 1500). The directed mutants of the change
+(``make eco-mutants``) are not part of the sign-off command; they ran in
+signoff-10 and in CI.
+
+Not checked: the sign-off mutant draw holds no mutant of the change; the
+timing of the SRAMs rests on their typical-only views; capture at speed is
+not timed, as in release 1.0.
+

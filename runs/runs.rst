@@ -11,28 +11,33 @@ from the layout flow's own reports; sign-off figures from the ``signoff``
 command with extracted parasitics, 5% OCV and 10% on the SRAMs. Cell counts
 are standard cells without taps and fill.
 
-=========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
-Run        Commit   Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  GR ovfl.  DRC        Cells   Area (um2)
-=========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
-syn-2      3154c7b  synthesis        -231      n/a       n/a        n/a       n/a        32,288  4,498
-place-1    1fedb30  placement        +22.7     0         -7.8       n/a       n/a        36,249  5,646
-flow-1     bde7707  GDS (flow)       +26.7     0         +2.1       26        0          41,075  6,110
-signoff-1  bde7707  sign-off         +37.3     0         +6.4       26        0 (drc)    41,075  5,968
-flow-3     e03c571  GDS (flow)       +14.9     0         +9.7       79        0          40,490  6,075
-signoff-2  e03c571  sign-off, PASS   +18.0     0         +9.3       79        0 (drc)    40,490  5,933
-signoff-3  8a32867  make signoff     +18.0     0         +9.3       79        0 (drc)    40,490  5,933
-flow-4     8dadea8  GDS (flow)       +0.5      0         +4.1       105       0          40,350  6,082
-signoff-4  8dadea8  sign-off, PASS   +42.0     0         +3.2       105       0 (drc)    40,350  5,940
-signoff-5  2084693  make signoff     +42.0     0         +3.2       105       0 (drc)    40,350  5,940
-grt-A*     481fadc  global route     -15.9     -52       +10.0      109       n/a        n/a     n/a
-grt-B*     481fadc  global route     -10.0     n/a       +10.0      5         n/a        n/a     n/a
-grt-D*     481fadc  global route     +14.3     n/a       n/a        4         n/a        n/a     n/a
-flow-5     ad6d58d  GDS (flow)       +12.0     0         +6.2       5         0          40,953  6,078
-signoff-6  830e565  sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-signoff-7  89c38bf  make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-release-1  54f42ed  sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-signoff-8  54f42ed  make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-=========  =======  ===============  ========  ========  =========  ========  =========  ======  ==========
+==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
+Run         Commit    Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  GR ovfl.  DRC        Cells   Area (um2)
+==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
+syn-2       3154c7b   synthesis        -231      n/a       n/a        n/a       n/a        32,288  4,498
+place-1     1fedb30   placement        +22.7     0         -7.8       n/a       n/a        36,249  5,646
+flow-1      bde7707   GDS (flow)       +26.7     0         +2.1       26        0          41,075  6,110
+signoff-1   bde7707   sign-off         +37.3     0         +6.4       26        0 (drc)    41,075  5,968
+flow-3      e03c571   GDS (flow)       +14.9     0         +9.7       79        0          40,490  6,075
+signoff-2   e03c571   sign-off, PASS   +18.0     0         +9.3       79        0 (drc)    40,490  5,933
+signoff-3   8a32867   make signoff     +18.0     0         +9.3       79        0 (drc)    40,490  5,933
+flow-4      8dadea8   GDS (flow)       +0.5      0         +4.1       105       0          40,350  6,082
+signoff-4   8dadea8   sign-off, PASS   +42.0     0         +3.2       105       0 (drc)    40,350  5,940
+signoff-5   2084693   make signoff     +42.0     0         +3.2       105       0 (drc)    40,350  5,940
+grt-A*      481fadc   global route     -15.9     -52       +10.0      109       n/a        n/a     n/a
+grt-B*      481fadc   global route     -10.0     n/a       +10.0      5         n/a        n/a     n/a
+grt-D*      481fadc   global route     +14.3     n/a       n/a        4         n/a        n/a     n/a
+flow-5      ad6d58d   GDS (flow)       +12.0     0         +6.2       5         0          40,953  6,078
+signoff-6   830e565   sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+signoff-7   89c38bf   make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+release-1   54f42ed   sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+signoff-8   54f42ed   make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+eco-1       28bf73a   ECO layout       n/a       n/a       n/a        n/a       0          41,403  n/a
+signoff-9   dd04ebb*  sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+release-2   4aba4d9   sign-off, FAIL   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+release-3   af06e6a   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+signoff-10  af06e6a   make signoff     @S10S@    0         @S10H@     n/a       0 (drc)    41,403  @S10A@
+==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
 placement slack of place-1 before the clock tree and hold repair. The
@@ -60,6 +65,17 @@ report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs.
   repeat (signoff-7) by ``make signoff`` on a clean checkout.
 - ``release_1.rst``: release 1.0 (commit 54f42ed), the release bars
   (release-1, ``--release``), its clean rebuild (signoff-8) and CI.
+- ``eco_1.rst``: the release 1.1 ECO on the routed release 1.0 layout
+  (eco-1), its tries and fixes, its sign-off (signoff-9), the release bars
+  (release-2, release-3) and the clean rebuild of both releases
+  (signoff-10).
+
+Rows eco-1 to signoff-10 are release 1.1, in the sign-off configuration
+``fluke_corr_eco``; their slack is sign-off's, and the flow columns do not
+apply to the ECO, which routes only the changed nets. signoff-9 ran on
+commit dd04ebb with the model and testbench patches uncommitted (marked
+\*); they were committed unchanged in 95c430e. release-2 failed only the
+faults check, on the header of a new planted fault, which af06e6a fixed.
 
 The layout picture ``layout.png`` is of flow-5, and ``placement.png``,
 ``congestion.png`` and ``congestion_first.png`` show its placement and
@@ -67,3 +83,6 @@ global-route overflow (``congestion_flow4.png`` that of flow-4). Flow slack
 of flow-5 is the final report's, on OpenROAD's extraction (``make timing``);
 its worst setup and hold are port paths that the flow's timer reads
 pessimistically (``runs/signoff_6.rst``, Section 3).
+
+``layout_eco.png`` (``make eco-picture``) is the placement of eco-1 with
+its 489 added cells in magenta.
