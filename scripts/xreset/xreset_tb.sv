@@ -28,6 +28,7 @@ module xreset_tb;
   localparam logic [7:0] REG_ERRORS     = 8'h03;
   localparam logic [7:0] REG_CODE_INDEX = 8'h04;
   localparam logic [7:0] REG_CODE_DATA  = 8'h05;
+  localparam logic [7:0] REG_THRESHOLD  = 8'h06;
 
   // ===========================================================================
   // Design
@@ -250,6 +251,13 @@ module xreset_tb;
     expect_read(REG_ERRORS,     32'h0, "ERRORS");
     expect_read(REG_CODE_INDEX, 32'h0, "CODE_INDEX");
     expect_read(REG_CODE_DATA,  32'h0, "CODE_DATA");
+
+    // THRESHOLD of release 1.1 reads 0 with status 00. Release 1.0 answers
+    // the address with status 01 and zero data, so the data and a known
+    // status are checked in both.
+    read_register(REG_THRESHOLD, "THRESHOLD", access_status, access_data);
+    check(access_data === 32'h0 && (access_status === 2'b00 || access_status === 2'b01),
+          $sformatf("THRESHOLD read %h with status %b", access_data, access_status));
 
     // Enable without samples
     // The sequencer leaves idle but finds no stored period, so STATUS reads
