@@ -142,7 +142,7 @@ C1   The new registers, stitched     Serious   Each core chain takes a       Rou
      367 and break the chain spread            339. The ECO writes the       on its netlist at the
      of 4. The scan shift check                lengths where the scan shift  lengths of the target
      reads the lengths from the                check reads them (Release     netlist (runs eco-1 and
-     placement log, which the ECO              1.1 ECO, Sections 2 and 3).   signoff-10).
+     placement log, which the ECO              1.1 ECO, Sections 2 and 3).   signoff-11).
      does not write.
 C2   A pair waiting for a full       Serious   The compare is made at the    ``threshold``, group
      output buffer is pushed after             end of the peak search and    "threshold while a pair

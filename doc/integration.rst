@@ -462,8 +462,8 @@ Clock tree                  Seven new leaf buffers on the ungated ``clk``
                             284.2 ps at SS and 127.3 to 161.7 ps at FF;
                             register skew 40.3 ps and insertion up to
                             312.0 ps at SS (own clock check, run
-                            signoff-10); clock-pin slew at TT 38.2 ps
-                            (sign-off, run release-3).
+                            signoff-11); clock-pin slew at TT 38.2 ps
+                            (sign-off, run release-4).
 Views                       Built into ``build/views_eco/`` by ``make
                             views``, held to the same checks, and with the
                             same LEF outline and pins as release 1.0.

@@ -17,7 +17,7 @@ change is made on the routed database of release 1.0 (flow-5) by the script
 ``eco/eco.tcl``, from the patches in ``eco/`` (FLUKE-CORR Release 1.1 ECO).
 Run eco-1 is the ECO layout of commit 28bf73a, whose layout inputs no later
 commit changes; ``make eco-layout`` rebuilt it with the same 489 cells on a
-clean checkout (signoff-10).
+clean checkout (signoff-10 and signoff-11).
 
 2 Tries and fixes
 =================
@@ -51,8 +51,8 @@ each try.
 =========
 
 The following table compares release 1.0 (signoff-6) with release 1.1 on
-the ECO layout (sign-off runs signoff-9 and release-3, which agree in every
-figure, and the own checks of signoff-10).
+the ECO layout (sign-off runs signoff-9 to release-4, which agree in every
+figure, and the own checks of signoff-11).
 
 ===============================  ================  ================
 Figure                           Release 1.0       Release 1.1
@@ -122,15 +122,30 @@ The following runs judged the ECO layout of eco-1 with
   ``runs/signoff.csv``.
 - release-2 (commit 4aba4d9, ``--release``): SIGNOFF FAIL on the faults
   check alone. The new planted fault of the directed mutants lacked the
-  first lines that call it a deliberate test bug. Commit af06e6a added
+  first lines that call it a deliberate test bug. Commit cc1c6a0 added
   them; every other check passed with the figures of signoff-9.
-- release-3 (commit af06e6a, ``--release``, 28 minutes at ``-j 8``):
+- release-3 (commit cc1c6a0, ``--release``, 28 minutes at ``-j 8``):
   SIGNOFF PASS, 31 checks passed, antenna, rebuilt and levels not
   applicable. At a release only the main bench counts for mutants: 27 of
   30 caught (90%) and 17 of 20 in control logic (85%), the survivors being
   those argued in the testbench notes, Section 7.
-- signoff-10 (commit af06e6a, ``make signoff`` on a clean checkout):
-  @S10TEXT@
+- signoff-10 (commit cc1c6a0, ``make signoff`` on a clean checkout, 74
+  minutes): SIGNOFF PASS for release 1.0 (30 checks passed, with the
+  figures of signoff-8) and every own check passing on it, then the ECO
+  rebuilt byte for byte (the routed DEF equals that of eco-1), SIGNOFF
+  PASS for ``fluke_corr_eco`` (31 checks passed), every own check passing
+  on the ECO layout and 21 of 21 directed mutants caught.
+- signoff-11 (commit 8ff0198, ``make signoff`` on a clean checkout): the
+  same, after the four-state reset check gained a read of THRESHOLD and
+  CI's case comparison left out the directed mutants' folder. 82
+  minutes, with release-4 running beside it: SIGNOFF PASS for release 1.0
+  (30 checks) and for ``fluke_corr_eco`` (31 checks), every own check
+  passing on both layouts, THRESHOLD read as 0 by the four-state reset
+  check on release 1.1's RTL and routed netlist (status 01 on release
+  1.0's), the routed DEF of the ECO equal byte for byte to that of eco-1,
+  and 21 of 21 directed mutants caught.
+- release-4 (commit 8ff0198, ``--release``, 29 minutes at ``-j 8``):
+  SIGNOFF PASS, 31 checks passed, with the figures of release-3.
 
 The following lines are from the report of release-3.
 
@@ -147,7 +162,7 @@ The following lines are from the report of release-3.
 The goals read cells_moved 0 (at most 0), cells_added 489 (at most 700)
 and nets_rerouted 1165 (at most 1500). The directed mutants of the change
 (``make eco-mutants``) are not part of the sign-off command; they ran in
-signoff-10 and in CI.
+signoff-10, signoff-11 and CI (commit 8594b50, 17 minutes).
 
 Not checked: the sign-off mutant draw holds no mutant of the change; the
 timing of the SRAMs rests on their typical-only views; capture at speed is

@@ -35,8 +35,10 @@ signoff-8   54f42ed   make signoff     +22.2     0         +11.4      5         
 eco-1       28bf73a   ECO layout       n/a       n/a       n/a        n/a       0          41,403  n/a
 signoff-9   dd04ebb*  sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
 release-2   4aba4d9   sign-off, FAIL   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-release-3   af06e6a   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-signoff-10  af06e6a   make signoff     @S10S@    0         @S10H@     n/a       0 (drc)    41,403  @S10A@
+release-3   cc1c6a0   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+signoff-10  cc1c6a0   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+release-4   8ff0198   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+signoff-11  8ff0198   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
 ==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -67,15 +69,17 @@ report for flow runs and by sign-off (no fill, decap or taps) for sign-off runs.
   (release-1, ``--release``), its clean rebuild (signoff-8) and CI.
 - ``eco_1.rst``: the release 1.1 ECO on the routed release 1.0 layout
   (eco-1), its tries and fixes, its sign-off (signoff-9), the release bars
-  (release-2, release-3) and the clean rebuild of both releases
-  (signoff-10).
+  (release-2 to release-4) and the clean rebuilds of both releases
+  (signoff-10, signoff-11).
 
-Rows eco-1 to signoff-10 are release 1.1, in the sign-off configuration
+Rows eco-1 to signoff-11 are release 1.1, in the sign-off configuration
 ``fluke_corr_eco``; their slack is sign-off's, and the flow columns do not
 apply to the ECO, which routes only the changed nets. signoff-9 ran on
 commit dd04ebb with the model and testbench patches uncommitted (marked
 \*); they were committed unchanged in 95c430e. release-2 failed only the
-faults check, on the header of a new planted fault, which af06e6a fixed.
+faults check, on the header of a new planted fault, which cc1c6a0 fixed.
+The slack of signoff-10 and signoff-11 is that of their ECO sign-off;
+their release 1.0 sign-off repeated signoff-8.
 
 The layout picture ``layout.png`` is of flow-5, and ``placement.png``,
 ``congestion.png`` and ``congestion_first.png`` show its placement and
