@@ -14,6 +14,7 @@ include tools/equivalence.mk
 include scripts/checks_sim.mk
 include scripts/checks_layout.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: all test ci cases model unit bench function early targets equivalence \
         signoff own-checks views clean

@@ -6,6 +6,14 @@ FLOW_THREADS ?= 8
 SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
 FLOW_SDC     := constraints/flow.sdc
+# A variant of the design (the 1.1 GHz grade) gives its own configuration,
+# variant name, folders and constraints on make's command line, and names
+# its own flow scripts in FLOW_EXTRA_SOURCES.
+FLOW_CONFIG        ?= flow/config.mk
+FLOW_VARIANT       ?= base
+FLOW_EXTRA_SOURCES ?=
+FUNC_SDC           ?= constraints/func.sdc
+SHIFT_SDC          ?= constraints/shift.sdc
 # The behavioral SRAM models are for simulation only. Synthesis takes the
 # macros from their Liberty views.
 RTL_FILES    ?= $(filter-out %/models/%,$(shell python3 -c \
@@ -19,20 +27,21 @@ include tools/tools.mk
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
 FLOW_WORK    := $(abspath $(FLOW_DIR))
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fluke_corr/base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fluke_corr/$(FLOW_VARIANT)
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The netlist and constraints are handed over as the flow's own synthesis
 # results, and -o keeps the flow from making them again.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
+	$(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOLS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Scripts that only read the finished layout
 REPORT_SCRIPTS := flow/extract.tcl flow/final_timing.tcl flow/picture.tcl flow/slices_check.tcl
 FLOW_SOURCES   := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk $(LAYOUT_HOOKS) \
-	$(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl))
+	$(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_EXTRA_SOURCES)
 
 # The layout is redone when the content of an input changes, whatever the
 # dates. The checksums of the inputs are compared on every call, and a change
@@ -89,7 +98,8 @@ timing:
 	  flow/extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(TIMING_DIR)/extract.log; exit 1; }
 	for mode in func shift; do for corner in SS TT FF; do \
-	  LAYOUT_CORNER=$$corner LAYOUT_SDC=constraints/$$mode.sdc \
+	  sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+	  LAYOUT_CORNER=$$corner LAYOUT_SDC=$$sdc \
 	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_SPEF=$(TIMING_DIR)/final.spef \
 	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -no_splash -exit -threads $(FLOW_THREADS) \
 	  flow/final_timing.tcl > $(TIMING_DIR)/$${mode}_$$corner.rpt 2>&1 \

@@ -47,10 +47,11 @@ layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(ROUTED_SPEF)
 	$(call layout_step,$(CHECKS_DIR)/slvt_share,LAYOUT_DEF=$(LAYOUT_FINAL).def,slvt_share.tcl); \
 	for corner in SS FF; do \
 	  $(call layout_step,$(CHECKS_DIR)/clock_latency_$$corner,$(ROUTED) LAYOUT_CORNER=$$corner \
-	    LAYOUT_SDC=constraints/func.sdc,clock_latency.tcl); \
+	    LAYOUT_SDC=$(FUNC_SDC),clock_latency.tcl); \
 	  for mode in func shift; do \
+	    sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
 	    $(call layout_step,$(CHECKS_DIR)/clock_slew_$${corner}_$$mode,$(ROUTED) LAYOUT_CORNER=$$corner \
-	      LAYOUT_SDC=constraints/$$mode.sdc,clock_slew.tcl); \
+	      LAYOUT_SDC=$$sdc,clock_slew.tcl); \
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory slice_check SLICE_DEF=$(LAYOUT_FINAL).def \
@@ -67,10 +68,11 @@ routed-targets: $(LAYOUT_FINAL).def
 #-------------------------------------------------------------------------------
 # Hand-off views
 #-------------------------------------------------------------------------------
-# make views builds the views of release 1.0 and then those of the ECO, and
-# views-base or views-eco builds one set. Both run the recipe of view-set,
-# which writes the views of VIEWS_LAYOUT into VIEWS_DIR. The ECO's abstract
-# is also held to release 1.0's, so views-eco needs build/views first.
+# make views builds the views of release 1.0, then those of the ECO and of
+# the 1.1 GHz grade (grade/grade.mk), and views-base, views-eco or
+# views-grade builds one set. Each runs the recipe of view-set, which writes
+# the views of VIEWS_LAYOUT into VIEWS_DIR. The abstracts of the ECO and the
+# grade are also held to release 1.0's, so they need build/views first.
 #
 # The kit has one set of extraction rules, which serves every corner, so one
 # SPEF goes with both timing views. It is the final extraction that sign-off
@@ -90,6 +92,7 @@ views:
 	@status=0; \
 	$(MAKE) --no-print-directory views-base || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
+	$(MAKE) --no-print-directory views-grade || status=1; \
 	exit $$status
 
 views-base:
@@ -114,9 +117,10 @@ view-set: $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).v | $(VIEWS_SP
 	cp $(VIEWS_LAYOUT).gds $(VIEWS_DIR)/fluke_corr.gds
 	cp $(VIEWS_LAYOUT).v   $(VIEWS_DIR)/fluke_corr.v
 	cp $(VIEWS_SPEF)       $(VIEWS_DIR)/fluke_corr.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/sdc/
+	cp $(FUNC_SDC) $(VIEWS_DIR)/sdc/func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/sdc/shift.sdc
 	cp flow/slices.tcl flow/slice_map.tcl $(VIEWS_DIR)/slices/
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_SDC)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_SDC)
 	@failed=""; \
 	$(call layout_step,$(VIEWS_DIR)/run/abstract,LAYOUT_DEF=$(VIEWS_LAYOUT).def \
 	  VIEW_LEF=$(VIEWS_DIR)/fluke_corr.lef,write_abstract.tcl); \

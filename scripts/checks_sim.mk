@@ -105,6 +105,10 @@ GATING_DIR    := $(CHECKS_SIM_DIR)/gating
 GATING_TB     := $(addprefix $(SIM_ROOT)tb/,fluke_corr_tb.sv gating/gating_pkg.sv gating/gate_probe.sv \
                  gating/gating_monitor.sv gating/fluke_corr_gating_tb.sv)
 GATING_FILES   = $(abspath $(SIM_RTL) $(SIM_SRAMS) $(GATING_TB)) $(CELLS_SEQ)
+# A run listed in GATING_LISTED is a bench miss that a release lists (the
+# 1.1 GHz grade's threshold run): its gating must still pass, and its bench
+# must still fail, or the listing has to go.
+GATING_LISTED ?=
 GATING_PERIOD  = $(shell python3 -c \
 	'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
@@ -119,10 +123,15 @@ gating:
 	  $(SIMULATE) --top fluke_corr_gating_tb $(GATING_FILES) \
 	    $$args +period_ns=$(GATING_PERIOD) +gating_report > $$log 2>&1; \
 	  code=$$?; \
-	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
+	  listed=0; for miss in $(GATING_LISTED); do [ "$$args" = "$$miss" ] && listed=1; done; \
+	  if [ $$listed -eq 1 ] && grep -q '^GATING PASS' $$log && ! grep -q 'GATING FAIL' $$log \
+	     && grep -q 'BENCH FAIL' $$log && ! grep -q '^%Error' $$log; then \
+	    echo "miss  $$args: listed bench miss, gating $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
+	  elif [ $$listed -eq 0 ] && [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
 	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \
 	    echo "pass  $$args: $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
 	  else \
+	    [ $$listed -eq 0 ] || echo "FAIL  $$args is a listed bench miss: its bench must still fail and its gating pass"; \
 	    failed=$$((failed + 1)); \
 	    echo "FAIL  $$args: exit $$code, see $$log"; \
 	    grep -E '^(ERROR|%Error|GATING FAIL)|BENCH FAIL' $$log | head -8; \

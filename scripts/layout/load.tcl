@@ -45,10 +45,15 @@ read_def $::env(LAYOUT_DEF)
 
 # The constraints see a built tree and so propagate every clock. The SPEF is
 # read after them, because a load set later would be timed without it.
+# A placed design has no tree yet: LAYOUT_IDEAL_CLOCKS keeps its clocks ideal,
+# and LAYOUT_ESTIMATE times its wires by the kit's per-layer estimate.
 if {[info exists ::env(LAYOUT_SDC)]} {
-    set ::clock_tree_built 1
+    set ::clock_tree_built [expr {![info exists ::env(LAYOUT_IDEAL_CLOCKS)]}]
     read_sdc $::env(LAYOUT_SDC)
 }
 if {[info exists ::env(LAYOUT_SPEF)]} {
     read_spef $::env(LAYOUT_SPEF)
+} elseif {[info exists ::env(LAYOUT_ESTIMATE)]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
 }

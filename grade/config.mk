@@ -1,0 +1,13 @@
+#===============================================================================
+# config.mk  Layout flow settings of the 1.1 GHz grade (flow variant "grade")
+#===============================================================================
+# The grade is laid out with release 1.0's settings (flow/config.mk): the same
+# outline, pins, macros, grid, scan and slices. It differs in its netlist and
+# constraints, which are synthesized and written for core_clk at 909 ps, and
+# in the closure settings below, each with the report that calls for it.
+include $(dir $(DESIGN_CONFIG))../flow/config.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/grade/synth/fluke_corr.v
+export SDC_FILE            = $(PROJECT_DIR)/grade/constraints/flow.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+

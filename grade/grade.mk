@@ -1,0 +1,126 @@
+#===============================================================================
+# grade.mk  The 1.1 GHz grade of the bank (release 2.0)
+#===============================================================================
+# The grade is release 1.1's design (the RTL with the change patches of
+# eco/), plus the patches of grade/patches if the grade needs its own, closed
+# with core_clk at 909 ps. Its source copy, synthesis, flow variant and
+# results live under build/grade, so that releases 1.0 and 1.1 rebuild as
+# they were. It is laid out from scratch with release 1.0's floorplan and
+# pins, and signed off by signoff/fluke_corr_1100.toml.
+GRADE_DIR     := build/grade
+GRADE_SRC     := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard grade/patches/*.patch))
+GRADE_TOML    := signoff/fluke_corr_1100.toml
+GRADE_PERIOD  := 0.909
+GRADE_RTL      = $(filter-out %/models/%,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))'))
+
+# Everything that the flow's targets need to run as the grade's variant
+GRADE_VARS = FLOW_CONFIG=grade/config.mk FLOW_VARIANT=grade FLOW_DIR=$(GRADE_DIR)/flow \
+	SYNTH_DIR=$(GRADE_DIR)/synth FLOW_SDC=grade/constraints/flow.sdc RTL_FILES="$(GRADE_RTL)" \
+	FLOW_EXTRA_SOURCES="grade/config.mk $(wildcard grade/*.tcl)" \
+	FUNC_SDC=grade/constraints/func.sdc
+GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
+
+.PHONY: grade-constraints grade-constraints-check grade-source grade-synth grade-floorplan \
+	grade-place grade-cts grade-route grade-finish grade-function grade-early grade-targets \
+	grade-signoff grade-checks grade-views
+
+#-------------------------------------------------------------------------------
+# Constraints
+#-------------------------------------------------------------------------------
+# grade/constraints holds release 1.1's functional and layout constraints with
+# core_clk at 909 ps, written by their generator. Scan shift runs at 10 ns in
+# both, so the grade reads constraints/shift.sdc as it is.
+grade-constraints:
+	$(PYTHON) scripts/grade_constraints.py grade/constraints
+
+# The committed copies must equal a fresh run of their generator.
+grade-constraints-check:
+	rm -rf $(GRADE_DIR)/constraints
+	$(PYTHON) scripts/grade_constraints.py $(GRADE_DIR)/constraints
+	diff -r grade/constraints $(GRADE_DIR)/constraints
+
+#-------------------------------------------------------------------------------
+# Source copy
+#-------------------------------------------------------------------------------
+# The copy is made as release 1.1's (eco-copy), with the grade's own patches
+# after the change patches, and is made again only when the content of a
+# source or patch changes. Its design description gives core_clk 0.909 ns, so
+# that the bench runs at the 11:1 ratio of the grade, and names the grade's
+# flow configuration and constraints.
+grade-source:
+	mkdir -p $(GRADE_DIR)
+	find rtl model tb tests/cases design.json $(ECO_PATCHES) $(GRADE_PATCHES) -type f \
+	  ! -path '*__pycache__*' | sort | xargs sha256sum > $(GRADE_DIR)/source.sha256.new
+	if cmp -s $(GRADE_DIR)/source.sha256.new $(GRADE_DIR)/source.sha256 && [ -f $(GRADE_SRC)/design.json ]; \
+	then rm $(GRADE_DIR)/source.sha256.new; \
+	else $(MAKE) --no-print-directory eco-copy ECO_SRC=$(GRADE_SRC) \
+	  ECO_PATCHES="$(ECO_PATCHES) $(GRADE_PATCHES)" \
+	  && $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  core = d["clocks"][0]; assert core["port"] == "clk"; \
+	  core["period_ns"] = core["target_ns"] = float(sys.argv[2]); \
+	  d["flow"] = {"config": "grade/config.mk", "sdc": ["grade/constraints/func.sdc"]}; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_PERIOD) \
+	  && mv $(GRADE_DIR)/source.sha256.new $(GRADE_DIR)/source.sha256; fi
+
+#-------------------------------------------------------------------------------
+# Synthesis and layout
+#-------------------------------------------------------------------------------
+grade-synth: grade-source
+	$(MAKE) --no-print-directory synth $(GRADE_VARS)
+
+grade-floorplan grade-place grade-cts grade-route grade-finish: grade-synth
+	$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) $(GRADE_VARS)
+
+#-------------------------------------------------------------------------------
+# Path classes
+#-------------------------------------------------------------------------------
+# Worst setup slack and the endpoints within 100 ps of failing, by path class,
+# on the routed grade at SS with the functional constraints.
+GRADE_FINAL := $(GRADE_RESULTS)/6_final
+
+grade-classes:
+	LAYOUT_DEF=$(GRADE_FINAL).def LAYOUT_SPEF=$(GRADE_DIR)/flow/timing/final.spef LAYOUT_CORNER=SS \
+	  LAYOUT_SDC=grade/constraints/func.sdc $(LAYOUT_RUN) $(LAYOUT_SCRIPTS)/path_classes.tcl \
+	  > $(GRADE_DIR)/classes.log 2>&1 || { tail -20 $(GRADE_DIR)/classes.log; exit 1; }
+	sed -n '/^PATH CLASSES/,$$p' $(GRADE_DIR)/classes.log
+
+#-------------------------------------------------------------------------------
+# Sign-off and own checks
+#-------------------------------------------------------------------------------
+# The own checks run on the grade's layout with its constraints, in folders
+# of their own. The clock checks read the router's own SPEF, as they do on the
+# releases, and the views come from the final extraction.
+GRADE_CHECK_VARS = $(GRADE_VARS) SIM_DESIGN=$(GRADE_SRC)/design.json SIM_NETLIST=$(GRADE_FINAL).v \
+	SCAN_STITCH_LOG=$(GRADE_DIR)/flow/logs/asap7/fluke_corr/grade/3_3_place_gp.log \
+	CHECKS_SIM_DIR=build/checks_sim_grade CHECKS_DIR=build/checks_layout_grade CHECK_VIEWS=grade \
+	GATING_LISTED=+test=threshold
+
+GRADE_VIEW_VARS = VIEWS_DIR=build/views_grade VIEWS_LAYOUT=$(GRADE_FINAL) \
+	VIEWS_SPEF=$(GRADE_DIR)/flow/timing/final.spef VIEWS_REFERENCE=build/views/fluke_corr.lef
+
+# The abstract is held to release 1.0's, so views-base must have run.
+views-grade:
+	$(MAKE) --no-print-directory view-set $(GRADE_VARS) $(GRADE_VIEW_VARS)
+
+grade-checks:
+	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS)
+
+# The [frozen] table compares with release 1.0's routed DEF, so release 1.0
+# must be built first (make finish).
+grade-signoff: grade-finish
+	status=0; \
+	signoff run $(GRADE_TOML) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# The bench, its coverage and the mutants at 909 ps, as CI runs them
+grade-function: grade-source
+	signoff run $(GRADE_TOML) -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/grade_function
+
+# The grade's constraints and taps on its placed design
+grade-early: grade-place
+	signoff run $(GRADE_TOML) -j $(JOBS) --early $(GRADE_RESULTS)/3_place.odb.def \
+	  --out build/signoff/grade_early
