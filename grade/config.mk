@@ -11,3 +11,10 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/grade/synth/fluke_corr.v
 export SDC_FILE            = $(PROJECT_DIR)/grade/constraints/flow.sdc
 export FLOW_SDC_FILE       = $(SDC_FILE)
 
+#-------------------------------------------------------------------------------
+# Closure settings of the grade
+#-------------------------------------------------------------------------------
+# The combinational port paths get strong port buffers at their pins, and the
+# gate in front of each beside it (port_paths.tcl, which stitches the scan
+# chains first as release 1.0 does).
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/grade/port_paths.tcl
