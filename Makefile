@@ -73,7 +73,13 @@ targets: place
 # and running both sets would take CI well past 20 minutes, so release 1.0
 # keeps only its bench here. The directed mutants of the change run too
 # (half a minute), since the drawn ones seldom fall on its few lines.
-test ci: model unit bench eco-function eco-mutants place early targets equivalence
+# The 1.1 GHz grade runs its lock, design, bench, coverage and mutants at
+# 909 ps, its committed constraints against their generator, and its flow
+# through global placement with the early sign-off. Its layout beyond
+# placement, sign-off and own checks run in make signoff only: the flow to
+# the routed layout and the sign-off of the grade take about 30 minutes.
+test ci: model unit bench eco-function eco-mutants place early targets equivalence \
+	grade-constraints-check grade-function grade-early
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -81,15 +87,19 @@ test ci: model unit bench eco-function eco-mutants place early targets equivalen
 # Release 1.0: the command runs first, then the project's own checks of what
 # it does not measure. Release 1.1 follows: the ECO on release 1.0's routed
 # database, its sign-off configuration, the own checks on the ECO layout and
-# the directed mutants of the change (eco-signoff). Every step runs, and the
-# target fails if any of them failed. The
-# floorplan and placement DEF files are made for the planted faults that read
-# them, since finish writes neither.
+# the directed mutants of the change (eco-signoff). Release 2.0, the 1.1 GHz
+# grade, comes last (grade-signoff): its pin table against release 1.0's
+# routed layout, its own layout, sign-off and own checks. Every step runs,
+# and the target fails if any of them failed. The floorplan and placement DEF
+# files are made for the planted faults that read them, since finish writes
+# neither.
 signoff: floorplan place finish
 	status=0; \
 	$(SIGNOFF) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-pins-check || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 own-checks:

@@ -18,3 +18,8 @@ export FLOW_SDC_FILE       = $(SDC_FILE)
 # gate in front of each beside it (port_paths.tcl, which stitches the scan
 # chains first as release 1.0 does).
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/grade/port_paths.tcl
+
+# Pins go back to release 1.0's places before global placement, after the
+# placement stage has placed them by the grade's connectivity (run grade-1
+# failed [frozen] on 257 pins). pins.tcl runs the slice regions first.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/grade/pins.tcl

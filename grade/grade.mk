@@ -18,11 +18,11 @@ GRADE_RTL      = $(filter-out %/models/%,$(shell python3 -c \
 # Everything that the flow's targets need to run as the grade's variant
 GRADE_VARS = FLOW_CONFIG=grade/config.mk FLOW_VARIANT=grade FLOW_DIR=$(GRADE_DIR)/flow \
 	SYNTH_DIR=$(GRADE_DIR)/synth FLOW_SDC=grade/constraints/flow.sdc RTL_FILES="$(GRADE_RTL)" \
-	FLOW_EXTRA_SOURCES="grade/config.mk $(wildcard grade/*.tcl)" \
+	FLOW_EXTRA_SOURCES="grade/config.mk $(wildcard grade/*.tcl) grade/release_1_0_pins.txt" \
 	FUNC_SDC=grade/constraints/func.sdc
 GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
 
-.PHONY: grade-constraints grade-constraints-check grade-source grade-synth grade-floorplan \
+.PHONY: grade-constraints grade-constraints-check grade-pins-check grade-source grade-synth grade-floorplan \
 	grade-place grade-cts grade-route grade-finish grade-function grade-early grade-targets \
 	grade-signoff grade-checks grade-views
 
@@ -63,6 +63,18 @@ grade-source:
 	  d["flow"] = {"config": "grade/config.mk", "sdc": ["grade/constraints/func.sdc"]}; \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_PERIOD) \
 	  && mv $(GRADE_DIR)/source.sha256.new $(GRADE_DIR)/source.sha256; fi
+
+#-------------------------------------------------------------------------------
+# Release 1.0's pins
+#-------------------------------------------------------------------------------
+# grade/release_1_0_pins.txt holds release 1.0's signal pins, which
+# grade/pins.tcl puts on the grade. It is committed, so that CI can place the
+# grade without routing release 1.0, and must equal a fresh table from
+# release 1.0's routed DEF (make finish).
+grade-pins-check: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(GRADE_DIR)
+	$(PYTHON) scripts/release_pins.py $(FLOW_RESULTS)/6_final.def $(GRADE_DIR)/release_1_0_pins.txt
+	diff grade/release_1_0_pins.txt $(GRADE_DIR)/release_1_0_pins.txt
 
 #-------------------------------------------------------------------------------
 # Synthesis and layout

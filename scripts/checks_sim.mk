@@ -116,7 +116,7 @@ gating:
 	mkdir -p $(GATING_DIR)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(GATING_DIR)/runs.txt
-	@runs=0; failed=0; \
+	@runs=0; failed=0; misses=0; \
 	while read -r args; do \
 	  runs=$$((runs + 1)); \
 	  log=$(GATING_DIR)/run$$runs.log; \
@@ -126,6 +126,7 @@ gating:
 	  listed=0; for miss in $(GATING_LISTED); do [ "$$args" = "$$miss" ] && listed=1; done; \
 	  if [ $$listed -eq 1 ] && grep -q '^GATING PASS' $$log && ! grep -q 'GATING FAIL' $$log \
 	     && grep -q 'BENCH FAIL' $$log && ! grep -q '^%Error' $$log; then \
+	    misses=$$((misses + 1)); \
 	    echo "miss  $$args: listed bench miss, gating $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
 	  elif [ $$listed -eq 0 ] && [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
 	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \
@@ -140,4 +141,4 @@ gating:
 	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then \
 	  echo "FAIL gating: $$failed of $$runs runs failed"; exit 1; \
 	fi; \
-	echo "PASS gating: $$runs runs"
+	echo "PASS gating: $$runs runs$$([ $$misses -eq 0 ] || echo ", $$misses of them listed bench misses")"

@@ -194,3 +194,5 @@ reason = "the grade's abstract must equal release 1.0's, so that the chip takes 
 name  = "grade_pin_moved_from_release_1_0"
 build = "tclsh tests/cases/faults/pin_wrong_edge.tcl build/grade/flow/results/asap7/fluke_corr/grade/6_final.def"
 fails = "frozen"
+needs = ["build/grade/flow/results/asap7/fluke_corr/grade/6_final.def",
+         "build/flow/results/asap7/fluke_corr/base/6_final.def"]
