@@ -24,7 +24,7 @@ GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
 
 .PHONY: grade-constraints grade-constraints-check grade-pins-check grade-source grade-synth grade-floorplan \
 	grade-place grade-cts grade-route grade-finish grade-function grade-early grade-targets \
-	grade-signoff grade-checks grade-views
+	grade-signoff grade-checks grade-views grade-classes grade-pictures
 
 #-------------------------------------------------------------------------------
 # Constraints
@@ -136,3 +136,12 @@ grade-function: grade-source
 grade-early: grade-place
 	signoff run $(GRADE_TOML) -j $(JOBS) --early $(GRADE_RESULTS)/3_place.odb.def \
 	  --out build/signoff/grade_early
+
+# Routed placement of the grade, and the global-route overflow after the last
+# repair before detailed routing, into runs/
+grade-pictures:
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $(GRADE_FINAL).def $(PICTURE_DIR)/layout_grade.png \
+	  --lef $(PICTURE_LEFS)
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $(GRADE_FINAL).def $(PICTURE_DIR)/congestion_grade.png \
+	  --lef $(PICTURE_LEFS) \
+	  --congestion $(GRADE_DIR)/flow/reports/asap7/fluke_corr/grade/congestion_post_repair_timing.rpt

@@ -459,7 +459,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", nargs="?", default="build/views",
                         help=f"folder holding {TOP}_ss.lib and {TOP}_ff.lib")
+    parser.add_argument("--core-period", type=float, default=CORE_PERIOD,
+                        help="core clock period in ps for the feedthrough margin (909 for the 1.1 GHz grade)")
     args = parser.parse_args()
+    title, outs, in_title, ins, _ = BANK_PATHS[0]
+    BANK_PATHS[0] = (title, outs, in_title, ins, args.core_period)
 
     try:
         views = {corner: View(os.path.join(args.views, f"{TOP}_{corner.lower()}.lib"))
