@@ -13,6 +13,20 @@ fluke_corr,setup_slack_ns,0.022228
 fluke_corr,synth_cells,32279
 fluke_corr,timed_endpoints,29072
 fluke_corr,wire_length_um,487639
+fluke_corr_1100,bench_period_cycles,5683
+fluke_corr_1100,cell_area_um2,6044.93
+fluke_corr_1100,core_area_um2,29863
+fluke_corr_1100,die_area_um2,31418.3
+fluke_corr_1100,excepted_endpoints,1222
+fluke_corr_1100,exceptions,20
+fluke_corr_1100,hold_slack_ns,0.012482
+fluke_corr_1100,max_delays_ns,1
+fluke_corr_1100,period_ns,0.909
+fluke_corr_1100,power_mw,66.8787
+fluke_corr_1100,setup_slack_ns,0.003556
+fluke_corr_1100,synth_cells,33384
+fluke_corr_1100,timed_endpoints,29336
+fluke_corr_1100,wire_length_um,503739
 fluke_corr_eco,bench_period_cycles,5683
 fluke_corr_eco,cell_area_um2,5993.74
 fluke_corr_eco,core_area_um2,29863
