@@ -161,3 +161,64 @@ C4   THRESHOLD 0xFFFFFFFF with a     Minor     The flag is tested at P - 1,  ``t
      power one below, cannot occur             of the model, and at 0,
      at the ports.                             0x80000001 and 0xFFFFFFFF.
 ===  ==============================  ========  ============================  ============================
+
+
+2 Findings of the 1.1 GHz Grade
+===============================
+
+The following table gives the findings of the change review of the 1.1 GHz
+grade (FLUKE-CORR Architecture Plan, change review "1.1 GHz speed grade
+(release 2.0)", S1 to S8), with the fix and the test or run that covers
+each. They are numbered as in that review, apart from the S rows of
+Section 1. The runs are those of ``runs/grade_1100.rst``.
+
+===  ==============================  ========  ============================  ============================
+ID   Failing case                    Severity  Fix                           Covered by
+===  ==============================  ========  ============================  ============================
+S1   The shared constraints and      Serious   The grade has its own         The grade's sign-off sdc
+     design description state 1.0              constraints at 909 ps         item at 0.909 ns (run
+     ns: left alone the grade is               (``grade/constraints/``,      signoff-g2); its bench at
+     timed at 1.0 ns, edited in                written from release 1.1's    0.909 ns (11:1); releases
+     place release 1.1 misses by               by their generator) and its   1.0 and 1.1 rebuilt with
+     about 73 ps.                              own design description in     their recorded figures by
+                                               its source copy, named only   ``make signoff`` (run
+                                               by the grade's sign-off       signoff-12). Release 1.1's
+                                               configuration.                layout at 909 ps: -71.3 ps.
+S2   The grade would share release   Serious   Own source copy, patch        ``make signoff`` passes
+     1.1's patched copy, synthesis             folder (``grade/patches/``),  release 1.1 with eco-1's DEF
+     and flow results, and a grade             synthesis, flow variant and   after the grade (run
+     flow run would clear the                  results under                 signoff-12); the planted pin
+     database that the ECO starts              ``build/grade``; the flow     move fails the grade's
+     from.                                     targets take a configuration  [frozen] check.
+                                               and variant, and release
+                                               1.0's input checksum is
+                                               unchanged.
+S3   A bare * open-item row would    Serious   The locked row is             The lock check on every run;
+     let releases 1.0 and 1.1 go               ``fluke_corr_1100:*``; the    the grade's rows in
+     open.                                     grade's misses are rows of    ``signoff/pending``.
+                                               that name only.
+S4   ``rst_n`` to ``det_tvalid``     Serious   The reset bound stays 1.0 ns  The grade's setup items at
+     and ``smp_tid`` to                        (locked limits). Both paths   SS in func and shift (run
+     ``smp_tready`` have no                    get a strong SLVT port        signoff-g2); the path-class
+     register and little time at               buffer at the pin, with the   tables of the first
+     909 ps (79 ps between the two             gate in front beside it       placement and of each routed
+     400 ps budgets).                          (``grade/port_paths.tcl``).   attempt.
+S5   Synthesis at 909 ps may leave   Serious   Measured: 15,160.1 um2        The utilization check on the
+     the 53 +/- 1% utilization band            against 15,091.5 (+0.45%);    grade's floorplan (53.6%,
+     of the frozen outline.                    the floorplan stays in the    own checks of run
+                                               band, so synthesis keeps 909  signoff-g2).
+                                               ps.
+S6   The power goal counted the      Minor     Locked goal of 74 mW (26 +    The grade's power goal (run
+     SRAMs' fixed 26 mW twice.                 37.6 x 1.1, plus 10%).        signoff-g2).
+S7   32 clk cycles of core reset     Minor     The specification states the  ``resets`` at 0.909 ns with
+     are 29.1 ns at 909 ps, less               grade's minimum of 36 clk     the locked 32-cycle pulse
+     than three ring cycles.                   cycles (Spec 14.3); the       passes (run signoff-g2).
+                                               bench keeps 32.
+S8   A second synthesis, placement   Minor     CI runs the grade's function  CI time on a clean clone
+     and bench suite push CI past              groups, constraints check,    (``runs/grade_1100.rst``,
+     20 minutes.                               placement and early           Section 5).
+                                               sign-off; its routed layout
+                                               and sign-off run only in
+                                               ``make signoff``, as the
+                                               Makefile says.
+===  ==============================  ========  ============================  ============================

@@ -503,3 +503,134 @@ scan-inserted netlist. They are listed in the following table, which ``make
 scan-table`` generates from the routed netlist of the ECO layout.
 
 .. include:: scan_chains_1_1.rst
+
+
+10 Release 2.0: 1.1 GHz Grade
+=============================
+
+Release 2.0 is the bank closed with ``clk`` at 0.909 ns (FLUKE-CORR
+Correlator Bank Specification, Section 14). It is a new layout of release
+1.1's design with release 1.0's outline, pins and pin order, which the
+grade's sign-off holds to release 1.0's routed layout ([frozen]) and the
+view check holds in the LEF. The chip's floorplan, pin plan and keep-outs
+of Sections 1.1 and 1.2 therefore stand, and the register map and
+protocols are release 1.1's (Section 9). What changes for the chip is given
+in the following table; the figures are those of layout grade-2 and its
+sign-off, run signoff-g2 (``runs/grade_1100.rst``).
+
+==========================  ================================================
+Item                        Change
+==========================  ================================================
+Clock                       ``clk`` at 0.909 ns with 30 ps of setup and 8 ps
+                            of hold uncertainty; ``ring_clk`` and scan shift
+                            at 10 ns as before.
+Liberty views               ``build/views_grade/fluke_corr_ss.lib`` and
+                            ``_ff.lib``, written at 0.909 ns, one corner a
+                            session, from the SDC without the input driving
+                            cell, as in Section 8. Every figure below comes
+                            from them (``scripts/layout/port_timing.py
+                            build/views_grade --core-period 909``).
+Port timing                 New figures for every port (tables below). The
+                            budgets in picoseconds are unchanged, so each
+                            inside share is 91 ps shorter than at 1.0 ns.
+Combinational paths         ``smp_tid`` to ``smp_tready`` 63.3 ps at SS,
+                            within the 79 ps that the two 400 ps budgets
+                            leave at 0.909 ns; ``rst_n`` to ``smp_tready``
+                            and ``det_tvalid`` 170.3 ps at SS, within the
+                            1.0 ns reset bound less the output budget.
+Minimum reset               ``rst_n`` low for at least 36 clk cycles
+                            (32.7 ns), no longer 32 (Specification,
+                            Section 14.3). ``ring_rst_n`` as before.
+Power                       66.9 mW on the sustained workload at 0.909 ns,
+                            the typical corner (sign-off, signoff-g2), with
+                            the assumed 26 mW of the SRAMs: 31.0 mW
+                            internal, 8.6 mW switching, 1.2 mW leakage of
+                            cells and SRAM views; by group the SRAMs take
+                            49.4 mW, the clock tree 2.4 mW, the other
+                            sequential cells 6.8 mW and the combinational
+                            cells 8.3 mW. Estimates, as in Section 6.
+IR drop                     1.33% (9.3 mV) static, from the M9 pins, as in
+                            Section 6 (estimate).
+Clock tree                  Register skew 36.1 ps and insertion up to
+                            318.1 ps at SS, 18.5 ps and 172.3 ps at FF (own
+                            clock check); clock-pin slew 38.9 ps at TT
+                            (sign-off).
+Scan chains                 Chains 0 to 18 hold 338 or 339 registers, chain
+                            19 holds 82, from the grade's own stitch. Their
+                            first and last registers and inversion differ
+                            from release 1.1's (table below).
+Views                       Built into ``build/views_grade/`` by ``make
+                            views`` and held to the same checks as those of
+                            releases 1.0 and 1.1.
+==========================  ================================================
+
+The Liberty insertion delay of ``clk`` and ``ring_clk`` is the following.
+
+============  ======  ==============
+Clock pin     Corner  Liberty (ps)
+============  ======  ==============
+``clk``       SS      238.4 to 283.7
+``clk``       FF      130.4 to 156.6
+``ring_clk``  SS      57.0 to 63.5
+``ring_clk``  FF      33.3 to 37.6
+============  ======  ==============
+
+The input constraints, counted from the edge at the bank's clock pin as in
+Section 2.3, are the following.
+
+==============================  ========  ========  ========  ========  ========
+Ports                           Clock     Setup SS  Hold SS   Setup FF  Hold FF
+==============================  ========  ========  ========  ========  ========
+``smp_tdata``                   clk       -24.8 ps  137.5 ps  -35.7 ps  92.2 ps
+``smp_tvalid``, ``smp_tlast``,  clk       126.7 ps  141.2 ps  63.7 ps   83.5 ps
+``smp_tid``
+``det_tready``                  clk       -3.9 ps   144.7 ps  10.9 ps   83.1 ps
+``ft_in``                       clk       -57.3 ps  146.8 ps  -50.8 ps  96.0 ps
+``ring_in_data``,               ring_clk  492.4 ps  -8.7 ps   232.9 ps  2.3 ps
+``ring_in_valid``
+``scan_in[18:0]``               clk       18.3 ps   166.3 ps  -8.9 ps   87.6 ps
+``scan_in[19]``                 ring_clk  94.1 ps   -46.9 ps  43.3 ps   -19.5 ps
+==============================  ========  ========  ========  ========  ========
+
+The clock-to-output delays at 5 fF are the following.
+
+=============================  ========  ==========  ==========  ===========
+Ports                          Clock     Longest SS  Longest FF  Shortest FF
+=============================  ========  ==========  ==========  ===========
+``smp_tready``                 clk       553.0 ps    299.3 ps    297.5 ps
+``det_tdata``, ``det_tvalid``  clk       448.9 ps    257.1 ps    219.3 ps
+``ft_out``                     clk       471.4 ps    245.7 ps    211.5 ps
+``ring_out_data``,             ring_clk  234.3 ps    114.5 ps    108.5 ps
+``ring_out_valid``
+``scan_out[18:0]``             clk       529.4 ps    286.1 ps    204.9 ps
+``scan_out[19]``               ring_clk  352.8 ps    179.4 ps    177.0 ps
+=============================  ========  ==========  ==========  ===========
+
+The combinational arcs are the following; the chip times the path from the
+sample source through the bank and back at 0.909 ns.
+
+===========  ==============================  ==========  ==========
+From         To                              Longest SS  Longest FF
+===========  ==============================  ==========  ==========
+``smp_tid``  ``smp_tready``                  63.3 ps     36.9 ps
+``rst_n``    ``smp_tready``, ``det_tvalid``  170.3 ps    91.9 ps
+===========  ==============================  ==========  ==========
+
+The feedthrough from one bank to the next at 0.909 ns keeps the following
+allowance (Section 4).
+
+=====  ======  ====================  =====================  =========
+Check  Corner  ``ft_out`` of bank k  ``ft_in`` of bank k+1  Allowance
+=====  ======  ====================  =====================  =========
+Setup  SS      471.4 ps, longest     -57.3 ps setup         464.9 ps
+Hold   FF      211.5 ps, shortest    96.0 ps hold           107.5 ps
+=====  ======  ====================  =====================  =========
+
+The ring and scan paths between banks run at 10 ns, as in Sections 5 and
+7, with allowances of at least 98.2 ps of hold and 9,243 ps of setup.
+
+Pattern generation must take the chains of release 2.0 from its own
+scan-inserted netlist. They are listed in the following table, which ``make
+scan-table`` generates from the routed netlist of layout grade-2.
+
+.. include:: scan_chains_2_0.rst

@@ -505,3 +505,38 @@ Event                   Behavior at the ports
 An access whose response carries status 10 may have been performed before
 the core reset arrived. Because the reset returns all registers to their
 reset values, only a CODE_DATA write can leave a trace, in the code store.
+
+
+9 Release 2.0: 1.1 GHz Grade
+============================
+
+This section is revision 2.0 of the interface. Sections 1 to 8 state
+releases 1.0 and 1.1 and stay as they are. Release 2.0 has release 1.1's
+ports, register map and protocols, and release 1.0's pins, pin order and
+outline. It differs in the items of the following table.
+
+==========================  ================================================
+Item                        Release 2.0
+==========================  ================================================
+``clk``                     0.909 ns (1.1 GHz). ``ring_clk`` and the scan
+                            shift stay at 10 ns.
+Port budgets                As in Section 1, in picoseconds, counted from
+                            the clock edge at the port. The shares inside
+                            the block are in the FLUKE-CORR Correlator Bank
+                            Specification, Section 14.2.
+``smp_tid`` to              Combinational, 79 ps inside the block between
+``smp_tready``              the two 400 ps budgets.
+``rst_n`` to                Combinational, within the 1.0 ns reset bound
+``smp_tready``,             less the output's budget, as in releases 1.0
+``det_tvalid``              and 1.1.
+``rst_n`` low               At least 36 clk cycles (32.7 ns); 32 cycles are
+                            no longer three ring cycles (Specification,
+                            Section 14.3).
+Stream and ring timing      Unchanged in clock cycles of each domain. A
+                            register access takes the same number of ring
+                            cycles; its core-side steps take the same
+                            number of clk cycles, now 0.909 ns each.
+==========================  ================================================
+
+The timing views of release 2.0 are written at 0.909 ns; the chip
+integration notes, Section 10, give their figures.

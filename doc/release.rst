@@ -107,3 +107,52 @@ release 1.0.
 - The sign-off mutant draw seldom falls on the change. The 21 directed
   mutants of ``make eco-mutants`` are all caught; they are a list written
   for the change, not a draw.
+
+
+3 Release 2.0: 1.1 GHz Grade
+============================
+
+Release 2.0 is a faster grade of the bank: release 1.1's function, ports,
+pins, pin order, outline and memories, closed with ``core_clk`` at 0.909 ns
+(1.1 GHz) at SS (FLUKE-CORR Correlator Bank Specification, Section 14;
+FLUKE-CORR Interface Specification, Section 9). It is laid out from scratch
+from release 1.1's patched RTL, synthesized at 909 ps, with release 1.0's
+floorplan and pins. Its LEF abstract equals release 1.0's outline and pins,
+so it is a drop-in for releases 1.0 and 1.1. The release commit and the
+runs of its figures are named in the README.
+
+Releases 1.0 and 1.1 stay as they were and are still built as in Sections 1
+and 2. The release 2.0 items are those of the following table.
+
+=========================  ==================================================
+Item                       Source
+=========================  ==================================================
+GDS, LEF, Liberty SS and   ``build/views_grade/``, as in Section 1, by
+FF at 0.909 ns, netlist,   ``make views``; the LEF has release 1.0's outline
+SPEF, SDC, slice script    and pins
+Routed database            ``build/grade/flow/results/asap7/fluke_corr/grade/
+                           6_final.odb``, by ``make grade-finish``
+Specification              ``doc/spec.rst``, Section 14, and
+                           ``doc/interface.rst``, Section 9 (revision 2.0)
+Integration notes          ``doc/integration.rst``, Section 10, with the
+                           scan chain table ``doc/scan_chains_2_0.rst``
+Closure record             ``runs/grade_1100.rst``
+Sign-off configuration     ``signoff/fluke_corr_1100.toml``, open items in
+                           ``signoff/pending``
+=========================  ==================================================
+
+The following remain open or estimated in release 2.0, besides those of
+releases 1.0 and 1.1 that still apply (SRAM views, capture at speed).
+
+- The locked testbench's threshold run fails at 0.909 ns, because its edge
+  trials need a whole number of core cycles per 10 ns ring cycle, which the
+  simulator's 1 ps time precision cannot give at 909 ps. It passes on the
+  same RTL at 1.0 ns (release 1.1).
+- For that reason the grade has no coverage or mutant figure of its own,
+  and its netlist simulations fail that one run as the RTL does. The RTL is
+  release 1.1's unchanged, whose figures stand.
+- ``smp_tid`` to ``smp_tready`` keeps 3.6 ps of setup at SS: its cells
+  stand at the pins, and the 79 ps between the two 400 ps budgets leave no
+  room for more logic on it.
+- ``rst_n`` must now stay low for at least 36 clk cycles; the chip's reset
+  controller must allow for it.

@@ -732,3 +732,71 @@ measures the mean cycles per two-pixel period against the limit of Section 1
 and gives the activity for the power analysis. Its other runs and the unit
 testbenches cover the findings of the FLUKE-CORR Design Review, which names
 the run for each.
+
+
+14 Release 2.0: 1.1 GHz Grade
+=============================
+
+This section is revision 2.0 of the specification. Sections 1 to 13 state
+releases 1.0 and 1.1 and stay as they are; where this section states a
+figure of the grade, it applies to release 2.0 only.
+
+14.1 Scope
+----------
+
+Release 2.0 is a faster grade of the same bank. It has release 1.1's
+function (the THRESHOLD register and the detection flag of bit 108),
+release 1.0's ports, pins, pin order and outline, the same nine SRAM
+macros and every target of Sections 1 to 13, and is timed with ``core_clk``
+at 0.909 ns (1.1 GHz) at SS (0.63 V, 100 C), with hold also closed at FF.
+Its sign-off configuration is ``fluke_corr_1100``. The setup and hold
+uncertainties (30 ps and 8 ps), the derates and the port budgets in
+picoseconds are those of releases 1.0 and 1.1. The ring clock and scan
+shift stay at 10 ns, so the core clock runs 11 cycles in one ring cycle
+(9.999 ns); the two clocks are asynchronous, as before.
+
+14.2 Timing Budgets
+-------------------
+
+A register path on the core clock has 879 ps, the period less 30 ps of
+setup uncertainty. The ports keep their external delays in picoseconds,
+which leave the shares inside the block in the following table.
+
+=============================  ==============  ==============
+Ports                          External (ps)   Inside (ps)
+=============================  ==============  ==============
+``smp_*`` in, ``smp_tready``   400             479
+``ft_in``, ``ft_out``          450             429
+``det_*`` out, ``det_tready``  550             329
+Ring ports                     4,000           5,970
+Scan ports (shift)             4,000           5,970
+=============================  ==============  ==============
+
+Two port paths have no register. ``smp_tid`` to ``smp_tready`` selects the
+ready of the addressed pixel and has 909 - 30 - 400 - 400 = 79 ps inside the
+block. ``rst_n`` to ``smp_tready`` and ``det_tvalid`` forces both low from
+the moment the pin falls (Section 8.1); it keeps the absolute bound of
+1.0 ns of Section 12.3 less the output's budget, counted from the mean
+clock arrival at the registers, as in releases 1.0 and 1.1. The crossings
+keep the same 1.0 ns bound, which does not scale with the period.
+
+14.3 Minimum Reset Lengths
+--------------------------
+
+At 0.909 ns the 32 clk cycles of Section 8.2 are 29.1 ns, less than the
+three ring cycles (30 ns) that the ring node needs to see the core reset.
+In release 2.0 ``rst_n`` must therefore stay low for at least 36 clk
+cycles (32.7 ns): 34 cycles for three ring cycles, and two for the core's
+synchronizer. ``ring_rst_n`` keeps its minimum of 4 ring_clk cycles. The
+testbench's reset runs use 32 cycles at 0.909 ns and pass; the stated
+minimum is the one above.
+
+14.4 Throughput and Power
+-------------------------
+
+The schedule is unchanged in cycles: the sustained workload takes 5,683
+cycles per two-pixel period against the limit of 6,144 (Section 1), which
+is 5.17 us at 0.909 ns. Power on the sustained workload at 0.909 ns, with
+the stated 26 mW of the SRAMs of Section 11, must stay within 74 mW; the
+grade's sign-off measures it (README, release 2.0). Static IR drop keeps
+the limit of Section 11.

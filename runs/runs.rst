@@ -39,6 +39,12 @@ release-3   cc1c6a0   sign-off, PASS   +17.7     0         +11.4      n/a       
 signoff-10  cc1c6a0   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
 release-4   8ff0198   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
 signoff-11  8ff0198   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+syn-g       1d9b888   synthesis        -233      n/a       n/a        n/a       n/a        33,393  4,615
+grade-0     1d9b888*  GDS (flow)       -9.9      -10       +12.4      29        0          n/a     n/a
+grade-1     5483732*  GDS (flow)       +4.8      0         +10.1      n/a       0          n/a     n/a
+signoff-g1  5483732*  sign-off, FAIL   +4.8      0         +10.1      n/a       0 (drc)    41,486  6,017
+grade-2     ecdd860   GDS (flow)       +3.6      0         +12.5      44        0          41,615  6,045
+signoff-g2  ecdd860   sign-off, OPEN   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 ==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -90,3 +96,16 @@ pessimistically (``runs/signoff_6.rst``, Section 3).
 
 ``layout_eco.png`` (``make eco-picture``) is the placement of eco-1 with
 its 489 added cells in magenta.
+
+Rows syn-g to signoff-g2 are release 2.0, the 1.1 GHz grade, in the
+sign-off configuration ``fluke_corr_1100`` at 0.909 ns (``grade_1100.rst``).
+Their slack is OpenROAD's on the routed layout for the grade-* rows
+(``make grade-classes``; the flow's own report reads port paths
+pessimistically, ``tools/README.rst``, 3.10) and sign-off's for the
+signoff-g* rows; hold of grade-0 is sign-off's timing run on that layout.
+grade-0 ran from the grade's files of commit 1d9b888 before they were
+committed, and grade-1 and signoff-g1 from those of commit 5483732, with
+the same flow inputs (marked \*). signoff-g1 failed [frozen] on the pins,
+which grade-2 fixed; signoff-g2 is OPEN on the listed bench misses only.
+``layout_grade.png`` and ``congestion_grade.png`` (``make grade-pictures``)
+show grade-2.
