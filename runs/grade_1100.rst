@@ -197,10 +197,48 @@ skew and insertion at SS and FF, clock-path slew at SS and FF in both
 modes, the slice check, the routed targets and the views, whose LEF equals
 release 1.0's outline and pins.
 
+The release bars (``signoff run signoff/fluke_corr_1100.toml --release``,
+run release-g1, commit 730be43, the same layout) list what stays open:
+SIGNOFF FAIL with 27 checks passed and failed only bench, coverage, mutants
+and gatesim, the items of ``signoff/pending``, since at a release nothing
+may be open. faults, record (16 of 16 figures within 2% of signoff-g2),
+goals, DRC and every timing check passed with the same figures.
+
+4.1 New checks seen to fail
+---------------------------
+
+Each check that the grade adds was run once on a bad input, on commit
+730be43, and failed as it should:
+
+- ``scripts/grade_constraints.py`` on a copy of ``constraints/func.sdc``
+  whose clock line had lost a space: ``FAIL grade constraints:
+  constraints/func.sdc does not hold 'create_clock -name core_clk -period
+  1000  [get_ports clk]' once``, exit 1.
+- ``make grade-constraints-check`` with the setup uncertainty of the
+  committed ``grade/constraints/func.sdc`` changed to 20: the diff shows
+  the line and make stops.
+- ``make grade-pins-check`` with ``clk`` moved in
+  ``grade/release_1_0_pins.txt``: the diff shows the pin and make stops.
+- ``make gating`` with a bench run that passes listed in
+  ``GATING_LISTED`` (``+test=integ1``): ``FAIL +test=integ1 is a listed
+  bench miss: its bench must still fail and its gating pass``.
+- The planted fault ``grade_pin_moved_from_release_1_0`` (``det_tvalid``
+  moved to the south edge of the grade's routed DEF) turns sign-off's
+  [frozen] check from pass to fail (faults check of signoff-g2).
+
 5 CI
 ====
 
-@CI_SECTION@
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+9906693 in 24 minutes (run ci-g1), while the clean rebuild signoff-12 and
+the grade's release run shared the machine. The steps that the grade adds
+took: its function groups 162 s (bench 121 s; coverage and the mutant draw
+stop at the listed miss), its placement and early sign-off 134 s for the
+sign-off part, and the constraints check under a second. The longest step
+is still release 1.1's function groups (558 s, mostly the mutant draw).
+CI stays within the 30-minute bound; the 20-minute aim was not shown on a
+shared machine. The grade's routed layout, sign-off and own checks leave
+CI, as the Makefile says, and run in ``make signoff``.
 
 6 What stays open
 =================

@@ -45,6 +45,7 @@ grade-1     5483732*  GDS (flow)       +4.8      0         +10.1      n/a       
 signoff-g1  5483732*  sign-off, FAIL   +4.8      0         +10.1      n/a       0 (drc)    41,486  6,017
 grade-2     ecdd860   GDS (flow)       +3.6      0         +12.5      44        0          41,615  6,045
 signoff-g2  ecdd860   sign-off, OPEN   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+release-g1  730be43   release, FAIL    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 ==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -106,6 +107,8 @@ signoff-g* rows; hold of grade-0 is sign-off's timing run on that layout.
 grade-0 ran from the grade's files of commit 1d9b888 before they were
 committed, and grade-1 and signoff-g1 from those of commit 5483732, with
 the same flow inputs (marked \*). signoff-g1 failed [frozen] on the pins,
-which grade-2 fixed; signoff-g2 is OPEN on the listed bench misses only.
+which grade-2 fixed; signoff-g2 is OPEN on the listed bench misses only,
+and release-g1 (``--release``, where nothing may be open) fails on those
+items alone.
 ``layout_grade.png`` and ``congestion_grade.png`` (``make grade-pictures``)
 show grade-2.
