@@ -532,10 +532,11 @@ Port budgets                As in Section 1, in picoseconds, counted from
 ``rst_n`` low               At least 36 clk cycles (32.7 ns); 32 cycles are
                             no longer three ring cycles (Specification,
                             Section 14.3).
-Stream and ring timing      Unchanged in clock cycles of each domain. A
-                            register access takes the same number of ring
-                            cycles; its core-side steps take the same
-                            number of clk cycles, now 0.909 ns each.
+Stream and ring timing      Unchanged in clock cycles of each domain: the
+                            RTL is release 1.1's. A register access's
+                            core-side steps take the same number of clk
+                            cycles, now 0.909 ns each, so the access takes
+                            at most as many ring cycles as in release 1.1.
 ==========================  ================================================
 
 The timing views of release 2.0 are written at 0.909 ns; the chip

@@ -108,7 +108,7 @@ The path is bounded by the absolute 1.0 ns reset bound less the 550 ps
 budget, counted from the mean clock arrival (296.6 ps), so it has 153 ps
 for its cells and wires. Placement times it with ideal clocks, where it
 showed 136.6 ps of slack (grade-0 placed column): the placer left the
-gate in the middle of the die and the output buffer 49 um from its pin,
+gate in the middle of the die and the output buffer 49 um from its pin in x,
 and sized the buffer down to BUFx2 LVT, which the port-buffer step then
 kept as it was. That buffer alone took 61.5 ps.
 
