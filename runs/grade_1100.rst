@@ -204,6 +204,14 @@ and gatesim, the items of ``signoff/pending``, since at a release nothing
 may be open. faults, record (16 of 16 figures within 2% of signoff-g2),
 goals, DRC and every timing check passed with the same figures.
 
+``make signoff`` on a clean clone of commit 9906693 (run signoff-12, 106
+minutes) rebuilt the three releases: release 1.0 SIGNOFF PASS with its
+recorded figures, release 1.1 SIGNOFF PASS with the ECO DEF equal byte for
+byte to eco-1's, and the grade SIGNOFF OPEN on the listed items only, with
+its routed DEF equal byte for byte to grade-2's and the same figures. The
+pin table check and the own checks of all three layouts passed, and make
+exited 0.
+
 4.1 New checks seen to fail
 ---------------------------
 

@@ -46,6 +46,7 @@ signoff-g1  5483732*  sign-off, FAIL   +4.8      0         +10.1      n/a       
 grade-2     ecdd860   GDS (flow)       +3.6      0         +12.5      44        0          41,615  6,045
 signoff-g2  ecdd860   sign-off, OPEN   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 release-g1  730be43   release, FAIL    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+signoff-12  9906693   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 ==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -109,6 +110,13 @@ committed, and grade-1 and signoff-g1 from those of commit 5483732, with
 the same flow inputs (marked \*). signoff-g1 failed [frozen] on the pins,
 which grade-2 fixed; signoff-g2 is OPEN on the listed bench misses only,
 and release-g1 (``--release``, where nothing may be open) fails on those
-items alone.
+items alone. signoff-12 is ``make signoff`` on a clean clone of commit
+9906693 (106 minutes, partly beside other runs): release 1.0 SIGNOFF PASS
+with its recorded figures (setup +22.2 ps, hold +11.4 ps), release 1.1
+SIGNOFF PASS (+17.7 ps, +11.4 ps) with the ECO DEF equal byte for byte to
+eco-1's, the grade SIGNOFF OPEN on the listed items with its DEF equal byte
+for byte to grade-2's, the pin table check, the directed mutants (21 of
+21) and every own check on the three layouts passing; make exited 0. Its
+row gives the grade's figures.
 ``layout_grade.png`` and ``congestion_grade.png`` (``make grade-pictures``)
 show grade-2.
