@@ -78,7 +78,12 @@ targets: place
 # through global placement with the early sign-off. Its layout beyond
 # placement, sign-off and own checks run in make signoff only: the flow to
 # the routed layout and the sign-off of the grade take about 30 minutes.
-test ci: model unit bench eco-function eco-mutants place early targets equivalence \
+# Release 1.0's early sign-off (make early, two minutes) left CI with the
+# grade's: CI took 22.5 minutes with both on an idle machine. Release 1.0's
+# placement is frozen, its placed design is still built and checked here
+# (place, targets, equivalence), and make signoff runs its full sign-off,
+# which repeats the early checks on the routed design.
+test ci: model unit bench eco-function eco-mutants place targets equivalence \
 	grade-constraints-check grade-function grade-early
 
 #-------------------------------------------------------------------------------
