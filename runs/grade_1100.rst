@@ -237,16 +237,27 @@ Each check that the grade adds was run once on a bad input, on commit
 5 CI
 ====
 
-CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
-9906693 in 24 minutes (run ci-g1), while the clean rebuild signoff-12 and
-the grade's release run shared the machine. The steps that the grade adds
-took: its function groups 162 s (bench 121 s; coverage and the mutant draw
-stop at the listed miss), its placement and early sign-off 134 s for the
-sign-off part, and the constraints check under a second. The longest step
-is still release 1.1's function groups (558 s, mostly the mutant draw).
-CI stays within the 30-minute bound; the 20-minute aim was not shown on a
-shared machine. The grade's routed layout, sign-off and own checks leave
-CI, as the Makefile says, and run in ``make signoff``.
+CI (``.ci/run`` with an empty HOME) was run three times on clean clones:
+
+=======  ========  ===========  ==============================================
+Run      Commit    Time         Conditions
+=======  ========  ===========  ==============================================
+ci-g1    9906693   24 min 1 s   beside signoff-12 and release-g1
+ci-g2    181835e   22 min 32 s  idle machine
+ci-g3    142958b   19 min 19 s  idle machine, release 1.0's early sign-off
+                                left to ``make signoff``
+=======  ========  ===========  ==============================================
+
+All three passed (exit 0). The steps that the grade adds took, in ci-g2:
+its function groups 145 s (bench 108 s; coverage and the mutant draw stop
+at the listed miss), its placement and early sign-off about three minutes,
+and the constraints check under a second. The longest step is release
+1.1's function groups (585 s, mostly the mutant draw), which measure the
+RTL that the grade shares. Release 1.0's early sign-off (about two
+minutes) left CI in commit 142958b to bring it under the 20-minute aim; the
+Makefile names it with its reason, and ``make signoff`` runs release 1.0's
+full sign-off. The grade's routed layout, sign-off and own checks also run
+only in ``make signoff``.
 
 6 What stays open
 =================
