@@ -68,23 +68,27 @@ targets: place
 #-------------------------------------------------------------------------------
 # Continuous integration: sources, bench, flow through global placement
 #-------------------------------------------------------------------------------
-# Coverage and mutants run on release 1.1's patched design, which is the one
-# that changes. Release 1.0's were frozen and recorded at its release run,
-# and running both sets would take CI well past 20 minutes, so release 1.0
-# keeps only its bench here. The directed mutants of the change run too
-# (half a minute), since the drawn ones seldom fall on its few lines.
-# The 1.1 GHz grade runs its lock, design, bench, coverage and mutants at
-# 909 ps, its committed constraints against their generator, and its flow
-# through global placement with the early sign-off. Its layout beyond
-# placement, sign-off and own checks run in make signoff only: the flow to
-# the routed layout and the sign-off of the grade take about 30 minutes.
+# Coverage and the mutant draw run on the 1.1 GHz grade (its patched bench
+# at 909 ps), the design that changes from release 2.1 on. Releases 1.0 and
+# 1.1 keep their benches here; their coverage and mutants were recorded at
+# their release runs and run again in make signoff, since running three sets
+# would take CI well past 20 minutes. The directed mutants of the release 1.1
+# change run on release 1.1's bench at 1.0 ns and on the grade's patched
+# bench at 909 ps (half a minute each), since the drawn ones seldom fall on
+# the change's few lines, and the grade's patched bench runs the threshold
+# run at 1.0 ns against release 1.1's, edge for edge. The grade also runs
+# its lock and design checks, its committed constraints against their
+# generator, and its flow through global placement with the early sign-off.
+# Its layout beyond placement, sign-off and own checks run in make signoff
+# only: the flow to the routed layout and the sign-off of the grade take
+# about 30 minutes.
 # Release 1.0's early sign-off (make early, two minutes) left CI with the
 # grade's: CI took 22.5 minutes with both on an idle machine. Release 1.0's
 # placement is frozen, its placed design is still built and checked here
 # (place, targets, equivalence), and make signoff runs its full sign-off,
 # which repeats the early checks on the routed design.
-test ci: model unit bench eco-function eco-mutants place targets equivalence \
-	grade-constraints-check grade-function grade-early
+test ci: model unit bench eco-bench eco-mutants place targets equivalence \
+	grade-constraints-check grade-function grade-edges-1ns grade-mutants grade-early
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout

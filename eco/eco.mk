@@ -105,7 +105,7 @@ eco-change:
 ECO_CONFIG := signoff/fluke_corr_eco.toml
 ECO_TIMING := $(ECO_DIR)/timing
 
-.PHONY: eco-timing eco-signoff eco-function
+.PHONY: eco-timing eco-signoff eco-bench eco-function
 
 eco-timing:
 	$(MAKE) --no-print-directory timing FLOW_RESULTS=$(ECO_RESULTS) TIMING_DIR=$(abspath $(ECO_TIMING))
@@ -118,7 +118,11 @@ eco-signoff: eco-layout eco-timing
 	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	exit $$status
 
-# The bench, its coverage and the mutants on the patched design, as CI runs them
+# The bench on the patched design, as CI runs it
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/eco_bench
+
+# The bench, its coverage and the mutants on the patched design
 eco-function: eco-source
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/eco_function

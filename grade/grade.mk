@@ -2,8 +2,8 @@
 # grade.mk  The 1.1 GHz grade of the bank (release 2.0)
 #===============================================================================
 # The grade is release 1.1's design (the RTL with the change patches of
-# eco/), plus the patches of grade/patches if the grade needs its own, closed
-# with core_clk at 909 ps. Its source copy, synthesis, flow variant and
+# eco/), plus the patches of grade/patches (release 2.1: the bench at the
+# grade's clocking, no RTL change), closed with core_clk at 909 ps. Its source copy, synthesis, flow variant and
 # results live under build/grade, so that releases 1.0 and 1.1 rebuild as
 # they were. It is laid out from scratch with release 1.0's floorplan and
 # pins, and signed off by signoff/fluke_corr_1100.toml.
@@ -24,7 +24,7 @@ GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
 
 .PHONY: grade-constraints grade-constraints-check grade-pins-check grade-source grade-synth grade-floorplan \
 	grade-place grade-cts grade-route grade-finish grade-function grade-early grade-targets \
-	grade-signoff grade-checks grade-views grade-classes grade-pictures
+	grade-signoff grade-checks grade-views grade-classes grade-pictures grade-threshold grade-edges-1ns grade-mutants
 
 #-------------------------------------------------------------------------------
 # Constraints
@@ -106,8 +106,7 @@ grade-classes:
 # releases, and the views come from the final extraction.
 GRADE_CHECK_VARS = $(GRADE_VARS) SIM_DESIGN=$(GRADE_SRC)/design.json SIM_NETLIST=$(GRADE_FINAL).v \
 	SCAN_STITCH_LOG=$(GRADE_DIR)/flow/logs/asap7/fluke_corr/grade/3_3_place_gp.log \
-	CHECKS_SIM_DIR=build/checks_sim_grade CHECKS_DIR=build/checks_layout_grade CHECK_VIEWS=grade \
-	GATING_LISTED=+test=threshold
+	CHECKS_SIM_DIR=build/checks_sim_grade CHECKS_DIR=build/checks_layout_grade CHECK_VIEWS=grade
 
 GRADE_VIEW_VARS = VIEWS_DIR=build/views_grade VIEWS_LAYOUT=$(GRADE_FINAL) \
 	VIEWS_SPEF=$(GRADE_DIR)/flow/timing/final.spef VIEWS_REFERENCE=build/views/fluke_corr.lef
@@ -116,21 +115,70 @@ GRADE_VIEW_VARS = VIEWS_DIR=build/views_grade VIEWS_LAYOUT=$(GRADE_FINAL) \
 views-grade:
 	$(MAKE) --no-print-directory view-set $(GRADE_VARS) $(GRADE_VIEW_VARS)
 
-grade-checks:
+# The grade's bench reads the cases of release 1.1's copy (the change patch
+# names that folder), so the copy is made first.
+grade-checks: eco-source grade-source
 	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS)
 
 # The [frozen] table compares with release 1.0's routed DEF, so release 1.0
 # must be built first (make finish).
-grade-signoff: grade-finish
+grade-signoff: eco-source grade-finish
 	status=0; \
 	signoff run $(GRADE_TOML) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-edges-1ns || status=1; \
+	$(MAKE) --no-print-directory grade-mutants || status=1; \
 	exit $$status
 
-# The bench, its coverage and the mutants at 909 ps, as CI runs them
-grade-function: grade-source
+# The bench, its coverage and the mutants at 909 ps, as CI runs them. The
+# bench reads the cases of release 1.1's copy.
+grade-function: eco-source grade-source
 	signoff run $(GRADE_TOML) -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/grade_function
+
+# The threshold run alone on the grade's bench at the grade's period, for the
+# planted faults of the bench patch: its compare-edge group prints the ring
+# and clk periods, and the trials their edges.
+GRADE_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(GRADE_SRC)/design.json")); \
+	print(" ".join(d["files"] + d["bench"]["files"]))') $(wildcard $(GRADE_SRC)/rtl/models/*.sv) $(CELLS_SEQ)
+
+grade-threshold: eco-source grade-source
+	mkdir -p $(GRADE_DIR)/threshold
+	$(SIMULATE) --top fluke_corr_tb $(GRADE_BENCH_FILES) +test=threshold +period_ns=$(GRADE_PERIOD) \
+	  > $(GRADE_DIR)/threshold/threshold.log 2>&1; \
+	code=$$?; grep -E '^(RUN|RESET|NOTE|ERROR|GROUP|SUMMARY|BENCH)' $(GRADE_DIR)/threshold/threshold.log; \
+	[ $$code -eq 0 ] && grep -q '^BENCH PASS' $(GRADE_DIR)/threshold/threshold.log \
+	  && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL' $(GRADE_DIR)/threshold/threshold.log \
+	  || { echo "FAIL grade threshold run"; exit 1; }
+	echo "PASS grade threshold run"
+
+# At 1.0 ns the grade's patched bench must run the threshold run's compare
+# edge trials edge for edge as release 1.1's bench does: both runs pass, and
+# their trial edges and measured lead are the same lines.
+ECO_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); \
+	print(" ".join(d["files"] + d["bench"]["files"]))') $(wildcard $(ECO_SRC)/rtl/models/*.sv) $(CELLS_SEQ)
+EDGE_LINES = grep -E '^(NOTE   trial|GROUP  threshold compare edge)'
+
+grade-edges-1ns: eco-source grade-source
+	mkdir -p $(GRADE_DIR)/edges_1ns
+	$(SIMULATE) --top fluke_corr_tb $(ECO_BENCH_FILES) +test=threshold +period_ns=1.0 \
+	  > $(GRADE_DIR)/edges_1ns/release_1_1.log 2>&1 || true
+	$(SIMULATE) --top fluke_corr_tb $(GRADE_BENCH_FILES) +test=threshold +period_ns=1.0 \
+	  > $(GRADE_DIR)/edges_1ns/grade.log 2>&1 || true
+	cd $(GRADE_DIR)/edges_1ns && for run in release_1_1 grade; do \
+	  grep -q '^BENCH PASS' $$run.log && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL' $$run.log \
+	    || { echo "FAIL grade edges at 1.0 ns: the $$run bench fails"; exit 1; }; \
+	  $(EDGE_LINES) $$run.log | sed 's/ *[0-9]* checks//' > $$run.edges; done; \
+	[ $$(grep -c '^NOTE   trial' grade.edges) -eq 3 ] || { echo "FAIL grade edges at 1.0 ns: no trial lines"; exit 1; }; \
+	diff release_1_1.edges grade.edges || { echo "FAIL grade edges at 1.0 ns"; exit 1; }
+	cat $(GRADE_DIR)/edges_1ns/grade.edges
+	echo "PASS grade edges at 1.0 ns: the trials and lead of release 1.1's bench"
+
+# The directed mutants of the change on the grade's patched bench at 909 ps
+grade-mutants: eco-source grade-source
+	$(PYTHON) scripts/eco_mutants.py --list $(ECO_MUTANTS) --design $(GRADE_SRC)/design.json \
+	  --source $(GRADE_SRC) --out $(GRADE_DIR)/mutants --simulate "$(SIMULATE)" \
+	  --extra $(CELLS_SEQ) --first +test=threshold --jobs $(ECO_MUTANTS_JOBS)
 
 # The grade's constraints and taps on its placed design
 grade-early: grade-place

@@ -75,24 +75,28 @@ scan-table: $(SIM_NETLIST)
 # Four-state reset on the RTL and the routed netlist
 #-------------------------------------------------------------------------------
 # The RTL instantiates the kit's clock gate, so its cell model comes along.
+# Both run at the core clock period of SIM_DESIGN, and hold the core in reset
+# for the specification's minimum at that period.
 XRESET_RTL_LOG     := $(CHECKS_SIM_DIR)/xreset/rtl.log
 XRESET_NETLIST_LOG := $(CHECKS_SIM_DIR)/xreset/netlist.log
+XRESET_PERIOD       = $(shell python3 -c \
+	'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 xreset: xreset-rtl xreset-netlist
 
 xreset-rtl:
 	mkdir -p $(dir $(XRESET_RTL_LOG))
 	$(SIMULATE) --top xreset_tb $(SIM_RTL) $(SIM_SRAMS) $(CELLS_SEQ) \
-	  scripts/xreset/xreset_tb.sv +design=rtl > $(XRESET_RTL_LOG) 2>&1 \
+	  scripts/xreset/xreset_tb.sv +design=rtl +period_ns=$(XRESET_PERIOD) > $(XRESET_RTL_LOG) 2>&1 \
 	  || { grep FAIL $(XRESET_RTL_LOG) || tail -20 $(XRESET_RTL_LOG); exit 1; }
-	grep -E '^(READ|SUMMARY|PASS)' $(XRESET_RTL_LOG)
+	grep -E '^(RESET|READ|SUMMARY|PASS)' $(XRESET_RTL_LOG)
 
 xreset-netlist: $(SIM_NETLIST) $(CELLS_OTHER)
 	mkdir -p $(dir $(XRESET_NETLIST_LOG))
 	$(SIMULATE_GATES) --top xreset_tb $(SIM_NETLIST) $(SIM_SRAMS) $(CELLS) \
-	  scripts/xreset/xreset_tb.sv +design=netlist > $(XRESET_NETLIST_LOG) 2>&1 \
+	  scripts/xreset/xreset_tb.sv +design=netlist +period_ns=$(XRESET_PERIOD) > $(XRESET_NETLIST_LOG) 2>&1 \
 	  || { grep FAIL $(XRESET_NETLIST_LOG) || tail -20 $(XRESET_NETLIST_LOG); exit 1; }
-	grep -E '^(READ|SUMMARY|PASS)' $(XRESET_NETLIST_LOG)
+	grep -E '^(RESET|READ|SUMMARY|PASS)' $(XRESET_NETLIST_LOG)
 
 #-------------------------------------------------------------------------------
 # Clock gating on the RTL
@@ -105,10 +109,6 @@ GATING_DIR    := $(CHECKS_SIM_DIR)/gating
 GATING_TB     := $(addprefix $(SIM_ROOT)tb/,fluke_corr_tb.sv gating/gating_pkg.sv gating/gate_probe.sv \
                  gating/gating_monitor.sv gating/fluke_corr_gating_tb.sv)
 GATING_FILES   = $(abspath $(SIM_RTL) $(SIM_SRAMS) $(GATING_TB)) $(CELLS_SEQ)
-# A run listed in GATING_LISTED is a bench miss that a release lists (the
-# 1.1 GHz grade's threshold run): its gating must still pass, and its bench
-# must still fail, or the listing has to go.
-GATING_LISTED ?=
 GATING_PERIOD  = $(shell python3 -c \
 	'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
@@ -116,23 +116,17 @@ gating:
 	mkdir -p $(GATING_DIR)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(GATING_DIR)/runs.txt
-	@runs=0; failed=0; misses=0; \
+	@runs=0; failed=0; \
 	while read -r args; do \
 	  runs=$$((runs + 1)); \
 	  log=$(GATING_DIR)/run$$runs.log; \
 	  $(SIMULATE) --top fluke_corr_gating_tb $(GATING_FILES) \
 	    $$args +period_ns=$(GATING_PERIOD) +gating_report > $$log 2>&1; \
 	  code=$$?; \
-	  listed=0; for miss in $(GATING_LISTED); do [ "$$args" = "$$miss" ] && listed=1; done; \
-	  if [ $$listed -eq 1 ] && grep -q '^GATING PASS' $$log && ! grep -q 'GATING FAIL' $$log \
-	     && grep -q 'BENCH FAIL' $$log && ! grep -q '^%Error' $$log; then \
-	    misses=$$((misses + 1)); \
-	    echo "miss  $$args: listed bench miss, gating $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
-	  elif [ $$listed -eq 0 ] && [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
 	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \
 	    echo "pass  $$args: $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
 	  else \
-	    [ $$listed -eq 0 ] || echo "FAIL  $$args is a listed bench miss: its bench must still fail and its gating pass"; \
 	    failed=$$((failed + 1)); \
 	    echo "FAIL  $$args: exit $$code, see $$log"; \
 	    grep -E '^(ERROR|%Error|GATING FAIL)|BENCH FAIL' $$log | head -8; \
@@ -141,4 +135,4 @@ gating:
 	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then \
 	  echo "FAIL gating: $$failed of $$runs runs failed"; exit 1; \
 	fi; \
-	echo "PASS gating: $$runs runs$$([ $$misses -eq 0 ] || echo ", $$misses of them listed bench misses")"
+	echo "PASS gating: $$runs runs"

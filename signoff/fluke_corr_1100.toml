@@ -1,9 +1,11 @@
 #===============================================================================
-# fluke_corr_1100.toml  Sign-off of the 1.1 GHz grade (release 2.0)
+# fluke_corr_1100.toml  Sign-off of the 1.1 GHz grade (releases 2.0 and 2.1)
 #===============================================================================
 # Release 1.1's design closed with core_clk at 909 ps, laid out from scratch
 # with release 1.0's outline and pins. The source copy, netlist and layout
-# are the grade's own, under build/grade (make grade-finish).
+# are the grade's own, under build/grade (make grade-finish). From release
+# 2.1 the copy's bench carries grade/patches/tb_clocking.patch, so that its
+# threshold run's compare-edge trials and its core resets suit 909 ps.
 include = "signoff/fluke_corr_1100.limits.toml"
 design  = "build/grade/src/design.json"
 
@@ -196,3 +198,26 @@ build = "tclsh tests/cases/faults/pin_wrong_edge.tcl build/grade/flow/results/as
 fails = "frozen"
 needs = ["build/grade/flow/results/asap7/fluke_corr/grade/6_final.def",
          "build/flow/results/asap7/fluke_corr/base/6_final.def"]
+
+# The bench patch of release 2.1: the compare-edge trials with their ring left
+# at 10 ns must fail the group's ratio check, and a trial planned one cycle
+# late must fail its offset check.
+[[fault]]
+name    = "grade_edge_ring_left_at_10ns"
+patch   = "tests/cases/faults/grade_edge_ring_10ns.patch"
+command = "make --no-print-directory grade-threshold"
+says    = "edge trials need the ring at 11 whole clk cycles"
+
+[[fault]]
+name    = "grade_edge_trial_planned_late"
+patch   = "tests/cases/faults/grade_edge_trial_off.patch"
+command = "make --no-print-directory grade-threshold"
+says    = "trial 2: write at edge"
+
+# A mutant that changes nothing must survive the directed mutants of the
+# change on the grade's bench at 909 ps, so that their check fails.
+[[fault]]
+name    = "grade_mutant_that_changes_nothing"
+patch   = "tests/cases/faults/eco_mutant_no_change.patch"
+command = "make --no-print-directory grade-mutants"
+says    = "FAIL eco mutants"

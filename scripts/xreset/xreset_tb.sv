@@ -11,10 +11,10 @@ module xreset_tb;
   // Settings
   // ===========================================================================
 
-  localparam real CLK_PERIOD_NS     = 1.0;
   localparam real RING_PERIOD_NS    = 10.0;
   localparam real RING_PHASE_NS     = 3.37;
-  localparam int  CORE_RESET_CYCLES = 32;
+  localparam int  RING_SEES_RESET   = 3;
+  localparam int  CORE_SYNC_CYCLES  = 2;
   localparam int  RING_RESET_CYCLES = 4;
   localparam int  RING_START_CYCLES = 4;
   localparam int  IDLE_CYCLES       = 400;
@@ -86,18 +86,34 @@ module xreset_tb;
   // Clocks and resets
   // ===========================================================================
 
-  initial forever #(CLK_PERIOD_NS / 2) clk = !clk;
+  // +period_ns=P sets the clk period (1.0 ns by default). The core reset lasts the
+  // specification's minimum at that period: three ring cycles for the ring node to see it, in
+  // whole clk cycles, and two for the core's synchronizer, so 32 clk cycles at 1.0 ns and 36 at
+  // 0.909 ns (FLUKE-CORR Specification, Sections 8.2 and 14.3).
+  real clk_period;
+  int  core_reset_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    core_reset_cycles = $rtoi($ceil(RING_SEES_RESET * RING_PERIOD_NS / clk_period))
+                        + CORE_SYNC_CYCLES;
+    $display("RESET  clk %0.3f ns, core reset %0d clk cycles, ring reset %0d ring_clk cycles",
+             clk_period, core_reset_cycles, RING_RESET_CYCLES);
+    fork
+      forever #(clk_period / 2) clk = !clk;
+      // Both resets start at time 0 and last exactly their minimum lengths.
+      begin
+        repeat (core_reset_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+  end
 
   initial begin
     #(RING_PHASE_NS);
     forever #(RING_PERIOD_NS / 2) ring_clk = !ring_clk;
-  end
-
-  // Both resets start at time 0 and last exactly their minimum lengths.
-  initial begin
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
   end
 
   initial begin
