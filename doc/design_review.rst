@@ -222,3 +222,51 @@ S8   A second synthesis, placement   Minor     CI runs the grade's function  CI 
                                                ``make signoff``, as the
                                                Makefile says.
 ===  ==============================  ========  ============================  ============================
+
+
+3 Findings of the Grade's Bench
+===============================
+
+The following table gives the findings of the change review of the grade's
+bench (FLUKE-CORR Architecture Plan, change review "the grade's bench at its
+own clocking (release 2.1)", B1 to B6), with the fix and the test or run
+that covers each. The runs are those of ``runs/grade_bench_2_1.rst``.
+
+===  ==============================  ========  ============================  ============================
+ID   Failing case                    Severity  Fix                           Covered by
+===  ==============================  ========  ============================  ============================
+B1   A ring of eleven simulated      Serious   The compare-edge group        The threshold run at
+     910 ps cycles (10.01 ns) fails            measures the clk period and   0.909 ns passes (ring 10010
+     the kept ratio check against              its ring period from the      ps = 11 x 910 ps); planted
+     11 x 0.909 ns, which let the              edges and compares them       fault
+     10 ns ring through.                       exactly to the picosecond,    ``grade_edge_ring_left_at_
+                                               printing both.                10ns`` fails the group's
+                                                                             ratio check.
+B2   The listed gating miss fails    Serious   The listed-run logic is gone  The grade's own checks in
+     make signoff once the                     from the gating check, and    ``make signoff``: gating
+     threshold run passes.                     the grade lists no run.       passes 12 of 12 runs.
+B3   The grade's bench patch is      Serious   The patch changes only the    The 21 directed mutants on
+     outside the lock, so a                    ring clock and ratio check    the grade's bench at
+     loosened offset check would               of the compare-edge group     0.909 ns (``make
+     pass.                                     and the core reset length;    grade-mutants``, in CI and
+                                               the offset check stays.       ``make signoff``); planted
+                                                                             faults
+                                                                             ``grade_mutant_that_changes_
+                                                                             nothing`` and
+                                                                             ``grade_edge_trial_planned_
+                                                                             late``.
+B4   The grade's stated 36-cycle     Serious   Every core reset of the       The resets runs (alone,
+     minimum core reset is never               bench lasts the minimum at    together, random start,
+     run.                                      the run's period (36 clk      each cycle of an access) at
+                                               cycles at 0.909 ns); the      0.909 ns; the four-state
+                                               four-state reset check takes  reset check on the grade's
+                                               the same rule.                RTL and routed netlist.
+B5   "Edge for edge at 1.0 ns" had   Minor     The patched threshold run at  ``make grade-edges-1ns``:
+     no run.                                   1.0 ns is compared with       the same trial edges and
+                                               release 1.1's.                lead 5,715 cycles; in CI
+                                                                             and ``make signoff``.
+B6   The grade's bench reads         Minor     The grade's function,         ``make clean`` followed by
+     release 1.1's cases, which                sign-off, own-check and       ``make grade-function``
+     only release 1.1's target                 mutant targets depend on      alone (run
+     builds.                                   release 1.1's copy.           grade-bench-1).
+===  ==============================  ========  ============================  ============================

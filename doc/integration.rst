@@ -634,3 +634,13 @@ scan-inserted netlist. They are listed in the following table, which ``make
 scan-table`` generates from the routed netlist of layout grade-2.
 
 .. include:: scan_chains_2_0.rst
+
+
+11 Release 2.1
+==============
+
+Nothing changes for the chip in release 2.1. It changes only the grade's
+testbench (FLUKE-CORR Release Notes, Section 4); the layout, the views in
+``build/views_grade/``, the pins, the timing figures, the scan chains and
+the 36-cycle minimum of ``rst_n`` are release 2.0's, as Section 10 gives
+them.

@@ -156,3 +156,39 @@ releases 1.0 and 1.1 that still apply (SRAM views, capture at speed).
   room for more logic on it.
 - ``rst_n`` must now stay low for at least 36 clk cycles; the chip's reset
   controller must allow for it.
+
+
+4 Release 2.1: The Grade Signed Off
+===================================
+
+Release 2.1 is release 2.0's grade with its testbench made to run at the
+grade's clocking, and nothing else. The design, the routed layout (grade-2)
+and every view are release 2.0's: the routed DEF is grade-2's byte for
+byte, and ``make views`` builds the same ``build/views_grade/``. The
+release commit and the runs of its figures are named in the README.
+
+The one change is ``grade/patches/tb_clocking.patch``, applied to the
+grade's source copy after release 1.1's patches:
+
+- The compare-edge trials of the threshold run set the ring clock to a
+  whole number of simulated clk periods (eleven 910 ps cycles, 10.01 ns, at
+  0.909 ns) with both ring edges 130 ps before a rising clk edge, and check
+  the ring period against that number of measured clk periods exactly to
+  the picosecond.
+- Every core reset of the bench lasts the specification's minimum at the
+  run's period: 36 clk cycles at 0.909 ns (Section 14.3 of the
+  specification), 32 at 1.0 ns.
+
+At 1.0 ns the patched bench is release 1.1's edge for edge. With the patch
+the grade's bench passes its twelve runs at 0.909 ns on the RTL and on both
+netlists, its coverage and mutant draw meet their bars, the 21 directed
+mutants of the release 1.1 change are caught at 0.909 ns, and the grade's
+sign-off gives SIGNOFF PASS with no open item; ``signoff/pending`` is gone.
+The record is ``runs/grade_bench_2_1.rst``.
+
+The items are those of release 2.0 (Section 3), with the sign-off
+configuration ``signoff/fluke_corr_1100.toml`` and no open-item list. The
+following stay open or estimated: ``smp_tid`` to ``smp_tready`` keeps
+3.6 ps of setup at SS, and SRAM timing, power and IR drop rest on
+typical-only views. ``rst_n`` must stay low for at least 36 clk cycles, as
+in release 2.0. Releases 1.0 and 1.1 are unchanged and still rebuild.

@@ -739,7 +739,9 @@ the run for each.
 
 This section is revision 2.0 of the specification. Sections 1 to 13 state
 releases 1.0 and 1.1 and stay as they are; where this section states a
-figure of the grade, it applies to release 2.0 only.
+figure of the grade, it applies to release 2.0 only. Release 2.1 changes
+only the grade's testbench (Section 14.3); its design, layout and interface
+are release 2.0's.
 
 14.1 Scope
 ----------
@@ -787,9 +789,15 @@ At 0.909 ns the 32 clk cycles of Section 8.2 are 29.1 ns, less than the
 three ring cycles (30 ns) that the ring node needs to see the core reset.
 In release 2.0 ``rst_n`` must therefore stay low for at least 36 clk
 cycles (32.7 ns): 34 cycles for three ring cycles, and two for the core's
-synchronizer. ``ring_rst_n`` keeps its minimum of 4 ring_clk cycles. The
-testbench's reset runs use 32 cycles at 0.909 ns and pass; the stated
-minimum is the one above.
+synchronizer. ``ring_rst_n`` keeps its minimum of 4 ring_clk cycles.
+
+From release 2.1 the grade's testbench holds every core reset for the
+minimum at the run's period, 36 clk cycles at 0.909 ns (32 at 1.0 ns), in
+its initial reset, its resets runs (alone and together with the ring reset,
+from a random start state and in each core cycle of a register access
+between the clocks) and its threshold run, and the four-state reset check
+holds the grade's RTL and routed netlist in reset for the same 36 cycles.
+Release 2.0's testbench used 32 cycles at 0.909 ns.
 
 14.4 Throughput and Power
 -------------------------

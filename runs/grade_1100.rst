@@ -262,6 +262,11 @@ only in ``make signoff``.
 6 What stays open
 =================
 
+Release 2.1 closes the first point (``runs/grade_bench_2_1.rst``): the
+grade's bench patch runs the trials at the grade's clocking, and the grade
+then lists no item; the gating check's listed-run logic of Section 4.1 is
+gone with it. This section keeps release 2.0's state.
+
 - The locked bench's threshold run fails at 909 ps. Its edge trials plan
   the THRESHOLD write against the compare edge in whole core cycles per
   ring cycle; with 1 ps time precision the simulator's 909 ps clock is no

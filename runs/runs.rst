@@ -47,6 +47,9 @@ grade-2     ecdd860   GDS (flow)       +3.6      0         +12.5      44        
 signoff-g2  ecdd860   sign-off, OPEN   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 release-g1  730be43   release, FAIL    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 signoff-12  9906693   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+signoff-g3  7b337b5   sign-off, PASS   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+release-g2  7b337b5   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+signoff-13  7b337b5   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 ==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -120,3 +123,23 @@ for byte to grade-2's, the pin table check, the directed mutants (21 of
 row gives the grade's figures.
 ``layout_grade.png`` and ``congestion_grade.png`` (``make grade-pictures``)
 show grade-2.
+
+Rows signoff-g3 to signoff-13 are release 2.1, the grade signed off on the
+unchanged layout grade-2 with its bench patch (``grade_bench_2_1.rst``).
+signoff-g3 is ``make grade-signoff`` (sign-off and own checks) and
+release-g2 the release bars, both on commit 7b337b5; both give SIGNOFF
+PASS with the bench, both netlist simulations, coverage and mutants
+measured on the grade at 0.909 ns. grade-bench-1 names the runs of the
+patch on the working files of commit 7b337b5 before it was committed: the
+threshold run at 0.909 ns and 1.0 ns, the planted faults of the patch, the
+first directed mutants at 0.909 ns and the first sign-off bench run, whose
+ratio check failed on a time read that the simulator truncated. clean-g1 is
+``make clean`` and ``make grade-function`` alone on a fresh clone of commit
+7b337b5, and ci-g4 CI on a clean clone of the same commit (17 minutes
+16 s).
+signoff-13 is ``make signoff`` on a clean clone of commit 7b337b5 (111
+minutes): releases 1.0 and 1.1 SIGNOFF PASS with their recorded figures
+and DEFs, the grade SIGNOFF PASS with its DEF equal byte for byte to
+grade-2's, every own check, the pin table check, the 1.0 ns edge
+comparison and both sets of directed mutants passing; make exited 0. Its
+row gives the grade's figures.
