@@ -24,7 +24,8 @@ GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
 
 .PHONY: grade-constraints grade-constraints-check grade-pins-check grade-source grade-synth grade-floorplan \
 	grade-place grade-cts grade-route grade-finish grade-function grade-early grade-targets \
-	grade-signoff grade-checks grade-views grade-classes grade-pictures grade-threshold grade-edges-1ns grade-mutants
+	grade-signoff grade-checks grade-views grade-classes grade-pictures grade-threshold grade-edges-1ns grade-mutants \
+	grade-bench
 
 #-------------------------------------------------------------------------------
 # Constraints
@@ -130,8 +131,12 @@ grade-signoff: eco-source grade-finish
 	$(MAKE) --no-print-directory grade-mutants || status=1; \
 	exit $$status
 
-# The bench, its coverage and the mutants at 909 ps, as CI runs them. The
-# bench reads the cases of release 1.1's copy.
+# The bench alone at 909 ps, as CI runs it
+grade-bench: eco-source grade-source
+	signoff run $(GRADE_TOML) -j $(JOBS) --only lock,design,bench --out build/signoff/grade_bench
+
+# The bench, its coverage and the mutants at 909 ps. The bench reads the
+# cases of release 1.1's copy.
 grade-function: eco-source grade-source
 	signoff run $(GRADE_TOML) -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/grade_function
@@ -157,22 +162,11 @@ grade-threshold: eco-source grade-source
 # their trial edges and measured lead are the same lines.
 ECO_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); \
 	print(" ".join(d["files"] + d["bench"]["files"]))') $(wildcard $(ECO_SRC)/rtl/models/*.sv) $(CELLS_SEQ)
-EDGE_LINES = grep -E '^(NOTE   trial|GROUP  threshold compare edge)'
 
 grade-edges-1ns: eco-source grade-source
-	mkdir -p $(GRADE_DIR)/edges_1ns
-	$(SIMULATE) --top fluke_corr_tb $(ECO_BENCH_FILES) +test=threshold +period_ns=1.0 \
-	  > $(GRADE_DIR)/edges_1ns/release_1_1.log 2>&1 || true
-	$(SIMULATE) --top fluke_corr_tb $(GRADE_BENCH_FILES) +test=threshold +period_ns=1.0 \
-	  > $(GRADE_DIR)/edges_1ns/grade.log 2>&1 || true
-	cd $(GRADE_DIR)/edges_1ns && for run in release_1_1 grade; do \
-	  grep -q '^BENCH PASS' $$run.log && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL' $$run.log \
-	    || { echo "FAIL grade edges at 1.0 ns: the $$run bench fails"; exit 1; }; \
-	  $(EDGE_LINES) $$run.log | sed 's/ *[0-9]* checks//' > $$run.edges; done; \
-	[ $$(grep -c '^NOTE   trial' grade.edges) -eq 3 ] || { echo "FAIL grade edges at 1.0 ns: no trial lines"; exit 1; }; \
-	diff release_1_1.edges grade.edges || { echo "FAIL grade edges at 1.0 ns"; exit 1; }
-	cat $(GRADE_DIR)/edges_1ns/grade.edges
-	echo "PASS grade edges at 1.0 ns: the trials and lead of release 1.1's bench"
+	$(PYTHON) scripts/edge_compare.py --simulate "$(SIMULATE) --top fluke_corr_tb" \
+	  --plusargs "+test=threshold +period_ns=1.0" --out $(GRADE_DIR)/edges_1ns \
+	  --bench release_1_1 $(ECO_BENCH_FILES) --bench grade $(GRADE_BENCH_FILES)
 
 # The directed mutants of the change on the grade's patched bench at 909 ps
 grade-mutants: eco-source grade-source

@@ -113,26 +113,5 @@ GATING_PERIOD  = $(shell python3 -c \
 	'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 
 gating:
-	mkdir -p $(GATING_DIR)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' \
-	  > $(GATING_DIR)/runs.txt
-	@runs=0; failed=0; \
-	while read -r args; do \
-	  runs=$$((runs + 1)); \
-	  log=$(GATING_DIR)/run$$runs.log; \
-	  $(SIMULATE) --top fluke_corr_gating_tb $(GATING_FILES) \
-	    $$args +period_ns=$(GATING_PERIOD) +gating_report > $$log 2>&1; \
-	  code=$$?; \
-	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^GATING PASS' $$log \
-	     && ! grep -q -E '^(ERROR|%Error)|BENCH FAIL|GATING FAIL' $$log; then \
-	    echo "pass  $$args: $$(grep '^GATING PASS' $$log | cut -d' ' -f3-)"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "FAIL  $$args: exit $$code, see $$log"; \
-	    grep -E '^(ERROR|%Error|GATING FAIL)|BENCH FAIL' $$log | head -8; \
-	  fi; \
-	done < $(GATING_DIR)/runs.txt; \
-	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then \
-	  echo "FAIL gating: $$failed of $$runs runs failed"; exit 1; \
-	fi; \
-	echo "PASS gating: $$runs runs"
+	$(PYTHON) scripts/gating_runs.py --design $(SIM_DESIGN) --period $(GATING_PERIOD) \
+	  --simulate "$(SIMULATE) --top fluke_corr_gating_tb" --out $(GATING_DIR) $(GATING_FILES)
