@@ -15,6 +15,7 @@ include scripts/checks_sim.mk
 include scripts/checks_layout.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 .PHONY: all test ci cases model unit bench function early targets equivalence \
         signoff own-checks views clean
@@ -68,27 +69,33 @@ targets: place
 #-------------------------------------------------------------------------------
 # Continuous integration: sources, bench, flow through global placement
 #-------------------------------------------------------------------------------
-# Coverage and the mutant draw run on the 1.1 GHz grade (its patched bench
-# at 909 ps), the design that changes from release 2.1 on. Releases 1.0 and
-# 1.1 keep their benches here; their coverage and mutants were recorded at
-# their release runs and run again in make signoff, since running three sets
-# would take CI well past 20 minutes. The directed mutants of the release 1.1
-# change run on release 1.1's bench at 1.0 ns and on the grade's patched
-# bench at 909 ps (half a minute each), since the drawn ones seldom fall on
-# the change's few lines, and the grade's patched bench runs the threshold
-# run at 1.0 ns against release 1.1's, edge for edge. The grade also runs
-# its lock and design checks, its committed constraints against their
-# generator, and its flow through global placement with the early sign-off.
-# Its layout beyond placement, sign-off and own checks run in make signoff
-# only: the flow to the routed layout and the sign-off of the grade take
-# about 30 minutes.
-# Release 1.0's early sign-off (make early, two minutes) left CI with the
-# grade's: CI took 22.5 minutes with both on an idle machine. Release 1.0's
-# placement is frozen, its placed design is still built and checked here
-# (place, targets, equivalence), and make signoff runs its full sign-off,
-# which repeats the early checks on the routed design.
+# Coverage and the mutant draw run on the low-power bank (release 3.0, its
+# patched bench at 1.0 ns), the design that changes from release 3.0 on.
+# Releases 1.0, 1.1 and the grade keep their benches here; their coverage and
+# mutants were recorded at their release runs and run again in make signoff,
+# since running several sets would take CI well past 20 minutes. The directed
+# mutants of both changes run: release 1.1's on release 1.1's bench at 1.0 ns
+# and on the grade's patched bench at 909 ps, and the memory clock gates' on
+# the low-power bank's bench with its gating check (half a minute each),
+# since the drawn ones seldom fall on a change's few lines. The grade's
+# patched bench also runs the threshold run at 1.0 ns against release 1.1's,
+# edge for edge, and its committed constraints are compared with their
+# generator. The low-power bank runs its lock and design checks, its flow
+# through global placement with the early sign-off, and the committed list
+# of its directed mutants against the list's generator. Layouts beyond
+# placement, sign-off and own checks of every configuration run in make
+# signoff only.
+# Left CI for make signoff, to keep CI near 20 minutes on an idle machine:
+# release 1.0's early sign-off (make early, two minutes; CI took 22.5
+# minutes with it in run ci-g2) and, from release 3.0, the grade's coverage
+# and mutant draw (make grade-function, eight minutes, run ci-g4) and the
+# grade's placement with its early sign-off (make grade-early, four
+# minutes). Release 1.0's placement is frozen, its placed design is still
+# built and checked here (place, targets, equivalence), and the grade's
+# bench still runs here (grade-bench).
 test ci: model unit bench eco-bench eco-mutants place targets equivalence \
-	grade-constraints-check grade-function grade-edges-1ns grade-mutants grade-early
+	grade-constraints-check grade-bench grade-edges-1ns grade-mutants \
+	lp-mutant-list-check lp-function lp-mutants lp-early
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -98,7 +105,9 @@ test ci: model unit bench eco-bench eco-mutants place targets equivalence \
 # database, its sign-off configuration, the own checks on the ECO layout and
 # the directed mutants of the change (eco-signoff). Release 2.0, the 1.1 GHz
 # grade, comes last (grade-signoff): its pin table against release 1.0's
-# routed layout, its own layout, sign-off and own checks. Every step runs,
+# routed layout, its own layout, sign-off and own checks. Release 3.0, the
+# low-power bank, follows (lp-signoff): its own layout, sign-off, own checks
+# and the directed mutants of its clock gates. Every step runs,
 # and the target fails if any of them failed. The floorplan and placement DEF
 # files are made for the planted faults that read them, since finish writes
 # neither.
@@ -109,6 +118,7 @@ signoff: floorplan place finish
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-pins-check || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 own-checks:

@@ -68,11 +68,12 @@ routed-targets: $(LAYOUT_FINAL).def
 #-------------------------------------------------------------------------------
 # Hand-off views
 #-------------------------------------------------------------------------------
-# make views builds the views of release 1.0, then those of the ECO and of
-# the 1.1 GHz grade (grade/grade.mk), and views-base, views-eco or
-# views-grade builds one set. Each runs the recipe of view-set, which writes
-# the views of VIEWS_LAYOUT into VIEWS_DIR. The abstracts of the ECO and the
-# grade are also held to release 1.0's, so they need build/views first.
+# make views builds the views of release 1.0, then those of the ECO, the
+# 1.1 GHz grade (grade/grade.mk) and the low-power bank (lp/lp.mk), and
+# views-base, views-eco, views-grade or views-lp build one set each. Each
+# runs the recipe of view-set, which writes the views of VIEWS_LAYOUT into
+# VIEWS_DIR. The abstracts of the later releases are also held to release
+# 1.0's, so they need build/views first.
 #
 # The kit has one set of extraction rules, which serves every corner, so one
 # SPEF goes with both timing views. It is the final extraction that sign-off
@@ -93,6 +94,7 @@ views:
 	$(MAKE) --no-print-directory views-base || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory views-grade || status=1; \
+	$(MAKE) --no-print-directory views-lp || status=1; \
 	exit $$status
 
 views-base:

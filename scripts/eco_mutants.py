@@ -1,24 +1,29 @@
 #!/usr/bin/env python3
 # =============================================================================
-# eco_mutants.py  Directed mutants of the release 1.1 change
+# eco_mutants.py  Directed mutants of a design change
 # =============================================================================
-# Applies each mutant of a list (tests/cases/eco_mutants/mutants.toml) to a
-# copy of the patched RTL, one at a time, and runs the top-level bench on it
-# with the simulator command that make gives. A mutant is caught when a run
-# does not end in BENCH PASS, prints BENCH FAIL or an error, exits non-zero
-# or exceeds its time. The runs of the design's JSON are taken in the order
-# given by --first, then the rest, and a mutant stops at its first failing
-# run. With no mutant, every run must pass.
+# Applies each mutant of a list (tests/cases/eco_mutants/mutants.toml for
+# release 1.1, tests/cases/lp_mutants/mutants.toml for the low-power bank) to
+# a copy of the patched RTL, one at a time, and runs the top-level bench on it
+# with the simulator command that make gives. A mutant is one "from"/"to"
+# replacement, or a list of them under [[mutant.edit]], applied in order. A
+# mutant is caught when a run does not end in BENCH PASS, prints BENCH FAIL
+# or an error, exits non-zero or exceeds its time. The runs of the design's
+# JSON are taken in the order given by --first, then the rest, and a mutant
+# stops at its first failing run. With no mutant, every run must pass. --top
+# and --bench-extra run another top around the bench, such as the clock
+# gating check.
 #
-# The check fails when a mutant survives, when its "from" text does not
-# occur exactly once, when the unmutated design fails a run, or when the
-# list is empty. It prints one line for each mutant and a last line
-# "PASS eco mutants" or "FAIL eco mutants".
+# The check fails when a mutant survives, when a "from" text does not occur
+# exactly once, when the unmutated design fails a run, or when the list is
+# empty. It prints one line for each mutant and a last line "PASS TITLE" or
+# "FAIL TITLE" (--title, "eco mutants" by default).
 #
 # Usage:
 #   eco_mutants.py --list LIST --design DESIGN.json --source DIR --out DIR
 #                  --simulate "CMD" [--extra FILE ...] [--first ARGS ...]
-#                  [--jobs N] [--timeout S]
+#                  [--jobs N] [--timeout S] [--top TOP --bench-extra FILE ...]
+#                  [--title TITLE]
 # =============================================================================
 import argparse
 import concurrent.futures
@@ -43,13 +48,17 @@ def parse_args():
     parser.add_argument("--first", nargs="*", default=[], help="plusargs of the runs to try first")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
+    parser.add_argument("--top", help="bench top in place of the design's own")
+    parser.add_argument("--bench-extra", nargs="*", default=[],
+                        help="bench files after the design's, for the top given by --top")
+    parser.add_argument("--title", default="eco mutants", help="name on the PASS and FAIL lines")
     return parser.parse_args()
 
 
 def run_bench(args, design, files, plusargs, log):
     """Runs one bench run and returns None when it passes, else a reason."""
     period = design["clocks"][0]["period_ns"]
-    command = (shlex.split(args.simulate) + ["--top", design["bench"]["top"]] + files
+    command = (shlex.split(args.simulate) + ["--top", args.top or design["bench"]["top"]] + files
                + shlex.split(plusargs) + [f"+period_ns={period}"])
     try:
         with open(log, "w") as handle:
@@ -95,13 +104,16 @@ def mutate(args, design, mutant, runs):
     shutil.rmtree(work, ignore_errors=True)
     shutil.copytree(os.path.join(args.source, "rtl"), os.path.join(work, "rtl"),
                     ignore=shutil.ignore_patterns("models"))
-    target = os.path.join(work, mutant["file"])
-    text = open(target).read()
-    count = text.count(mutant["from"])
-    if count != 1:
-        return name, "error", f"'from' occurs {count} times in {mutant['file']}"
-    open(target, "w").write(text.replace(mutant["from"], mutant["to"]))
-    files = source_files(design, args.source, work) + args.extra
+    # A mutant is one edit, or a list of edits applied in order
+    edits = mutant.get("edit", [mutant])
+    for edit in edits:
+        target = os.path.join(work, edit["file"])
+        text = open(target).read()
+        count = text.count(edit["from"])
+        if count != 1:
+            return name, "error", f"'from' occurs {count} times in {edit['file']}"
+        open(target, "w").write(text.replace(edit["from"], edit["to"]))
+    files = source_files(design, args.source, work) + args.bench_extra + args.extra
     for index, plusargs in enumerate(runs):
         log = os.path.join(work, f"run{index + 1}.log")
         reason = run_bench(args, design, files, plusargs, log)
@@ -116,11 +128,11 @@ def main():
     design = json.load(open(args.design))
     mutants = tomllib.load(open(args.list, "rb")).get("mutant", [])
     if not mutants:
-        print(f"FAIL eco mutants: no mutant in {args.list}")
+        print(f"FAIL {args.title}: no mutant in {args.list}")
         return 1
     names = [m["name"] for m in mutants]
     if len(set(names)) != len(names):
-        print("FAIL eco mutants: mutant names repeat")
+        print(f"FAIL {args.title}: mutant names repeat")
         return 1
     runs = ordered_runs(design, args.first)
     shutil.rmtree(args.out, ignore_errors=True)
@@ -129,7 +141,7 @@ def main():
     # The unmutated design passes every run, or no verdict on a mutant holds
     base = os.path.join(args.out, "base")
     os.makedirs(base)
-    files = source_files(design, args.source) + args.extra
+    files = source_files(design, args.source) + args.bench_extra + args.extra
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         results = pool.map(lambda item: (item[1], run_bench(args, design, files, item[1],
@@ -140,7 +152,7 @@ def main():
                 failed += 1
                 print(f"FAIL  base {plusargs}: {reason}")
     if failed:
-        print(f"FAIL eco mutants: {failed} of {len(runs)} runs fail with no mutant")
+        print(f"FAIL {args.title}: {failed} of {len(runs)} runs fail with no mutant")
         return 1
     print(f"pass  base: {len(runs)} runs pass with no mutant")
 
@@ -151,9 +163,9 @@ def main():
         caught += verdict == "caught"
         print(f"{verdict:<9} {name}: {text}")
     if caught != len(mutants):
-        print(f"FAIL eco mutants: {caught} of {len(mutants)} caught")
+        print(f"FAIL {args.title}: {caught} of {len(mutants)} caught")
         return 1
-    print(f"PASS eco mutants: {caught} of {len(mutants)} caught")
+    print(f"PASS {args.title}: {caught} of {len(mutants)} caught")
     return 0
 
 

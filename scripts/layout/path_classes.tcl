@@ -72,10 +72,12 @@ set checked {
     "accumulate loop"         {-to u_lane*.word_q*}
     "rst_n to det_tvalid"     {-from rst_n -to det_tvalid}
     "smp_* to smp_tready"     {-from smp_* -to smp_tready}
+    "SRAM outputs"            {-from [get_cells {u_*mem*.u_ram}]}
+    "SRAM inputs"             {-to [get_cells {u_*mem*.u_ram}]}
 }
 foreach {class filter} $checked {
     if {[info exists count($class)]} continue
-    set path_end [lindex [find_timing_paths -path_delay max {*}[subst $filter]] 0]
+    set path_end [lindex [eval find_timing_paths -path_delay max $filter] 0]
     set count($class) 0
     set failing($class) 0
     if {$path_end eq ""} {
@@ -94,4 +96,9 @@ foreach class [lsort [array names count]] {
     puts [format "%-42s %9s %6d %6d  %s" $class $shown $count($class) $failing($class) \
               $worst_path($class)]
 }
+
+# Hold into the SRAMs, whose clock pins come late off the tree
+set path_end [lindex [find_timing_paths -path_delay min -to [get_cells {u_*mem*.u_ram}]] 0]
+puts [format "%-42s %9.1f  %s" "SRAM input hold" [get_property $path_end slack] \
+          "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"]
 report_worst_slack -max -digits 1
