@@ -29,11 +29,12 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # The committed cases must equal a fresh run of their generator. The planted
-# faults and the directed mutants of release 1.1 are written by hand.
+# faults and the directed mutants of release 1.1 are written by hand, and
+# those of release 3.0 by their own generator (lp-mutant-list-check).
 model:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --output build/model/cases
-	diff -r -x faults -x eco_mutants tests/cases build/model/cases
+	diff -r -x faults -x eco_mutants -x lp_mutants tests/cases build/model/cases
 	$(PYTHON) model/check_weak_return.py
 	$(PYTHON) model/bypass_faults.py
 
