@@ -41,3 +41,19 @@ fluke_corr_eco,setup_slack_ns,0.017674
 fluke_corr_eco,synth_cells,32694
 fluke_corr_eco,timed_endpoints,29336
 fluke_corr_eco,wire_length_um,504652
+fluke_corr_lp,bench_period_cycles,5683
+fluke_corr_lp,bench_steady_from_ns,58469.5
+fluke_corr_lp,bench_steady_to_ns,103934
+fluke_corr_lp,cell_area_um2,6055.04
+fluke_corr_lp,core_area_um2,29863
+fluke_corr_lp,die_area_um2,31418.3
+fluke_corr_lp,excepted_endpoints,1244
+fluke_corr_lp,exceptions,20
+fluke_corr_lp,hold_slack_ns,0.011244
+fluke_corr_lp,max_delays_ns,1
+fluke_corr_lp,period_ns,1
+fluke_corr_lp,power_mw,60.5254
+fluke_corr_lp,setup_slack_ns,0.019288
+fluke_corr_lp,synth_cells,32599
+fluke_corr_lp,timed_endpoints,29358
+fluke_corr_lp,wire_length_um,493685
