@@ -268,5 +268,62 @@ B5   "Edge for edge at 1.0 ns" had   Minor     The patched threshold run at  ``m
 B6   The grade's bench reads         Minor     The grade's function,         ``make clean`` followed by
      release 1.1's cases, which                sign-off, own-check and       ``make grade-function``
      only release 1.1's target                 mutant targets depend on      alone (run
-     builds.                                   release 1.1's copy.           grade-bench-1).
+     builds.                                   release 1.1's copy.           clean-g1).
+===  ==============================  ========  ============================  ============================
+
+
+4 Findings of the Low-Power Bank
+================================
+
+The following table gives the findings of the change review of the
+low-power bank (FLUKE-CORR Architecture Plan, change review "the low-power
+bank (release 3.0)", L1 to L6, and "Release 2.1 as read", R1 to R3), with
+the fix and the test or run that covers each. The runs are those of
+``runs/lp_3_0.rst``.
+
+===  ==============================  ========  ============================  ============================
+ID   Failing case                    Severity  Fix                           Covered by
+===  ==============================  ========  ============================  ============================
+L1   A gate of ICGx1 cannot drive a  Serious   Each gate is fed where        Own clock checks on lp-1:
+     25 fF macro clock pin within              release 1.0 feeds the SRAM's  slew 67.1 ps at SS,
+     the slew limit, and a gate on             strong buffer and drives the  insertion 347.9 ps; sign-off
+     a leaf adds about 170 ps.                 pin through a BUFx12f, both   setup +19.3 ps, hold +11.2
+                                               placed at the pin             ps, SRAM read class +65.7 ps
+                                               (lp/cts_pre.tcl,              (signoff-lp2).
+                                               lp/cts_post.tcl).
+L2   The plan's table counts one     Serious   Power is signed off over the  Record runs record-p1 to
+     steady period, sign-off                   steady window that the bench  record-p5 and signoff-lp2:
+     averaged the whole run.                   prints; release 1.1 measured  71.75 mW against 60.53 mW.
+                                               in the same window is the
+                                               baseline.
+L3   The access rule would fail at   Minor     Memory gates are judged by    The patched gating check
+     every reset release, while the            access from the eighth cycle  passes 12 of 12 runs;
+     synchronized reset holds the              after a core reset ends.      planted faults
+     gates open.                                                             lp_gate_held_open and
+                                                                             lp_gate_closed_on_access
+                                                                             fail it.
+L4   Operand isolation would sit on  Minor     No recovery beyond the        Sign-off setup at SS,
+     the multiplier path, the                  eleven gates joined the       multiplier class +19.3 ps
+     worst.                                    patch.                        (signoff-lp2).
+L5   A skew rule over SRAM pins      Minor     Skew counts registers,        Own clock check on lp-1:
+     fails by design once the pins             insertion delay includes the  register skew 40.6 ps, SRAM
+     arrive late.                              SRAM pins.                    pins 327.4 to 347.9 ps at
+                                                                             SS.
+L6   The released power figures      Serious   Release 1.1's and the         record-p1 to record-p4;
+     were run averages, not steady             grade's steady power          integration notes, Section
+     operation.                                measured on their layouts;    12.1.
+                                               the integration notes give
+                                               both figures.
+R1   Row B6 named run grade-bench-1  Minor     Row B6 names clean-g1.        This table, Section 3.
+     for evidence of run clean-g1.
+R2   The bench's other reads of      Minor     Every read was listed; none   runs/lp_3_0.rst, Section 6.
+     time were not audited for the             changes a result, and the
+     truncation that the grade's               cause (a multiplied
+     patch met.                                $realtime) is corrected in
+                                               release 2.1's record.
+R3   The gating and 1.0 ns edge      Minor     Short scripts                 Each seen to fail on a
+     checks were long shell loops              scripts/gating_runs.py and    failing bench and on bad
+     in make recipes.                          scripts/edge_compare.py.      input; make gating and make
+                                                                             grade-edges-1ns pass in make
+                                                                             signoff (signoff-14).
 ===  ==============================  ========  ============================  ============================

@@ -644,3 +644,134 @@ testbench (FLUKE-CORR Release Notes, Section 4); the layout, the views in
 ``build/views_grade/``, the pins, the timing figures, the scan chains and
 the 36-cycle minimum of ``rst_n`` are release 2.0's, as Section 10 gives
 them.
+
+
+12 Release 3.0: Low-Power Bank
+==============================
+
+Release 3.0 is the low-power bank, configuration ``fluke_corr_lp``, which
+drops in for release 1.1 at 1.0 GHz. Its ports, pins, pin order, outline,
+keep-outs, power straps, reset lengths and register map are release 1.0's
+and 1.1's, so Sections 1, 3, 5 and 6 apply unchanged. Each SRAM clock pin
+now runs only in the cycles that access its port (FLUKE-CORR Correlator
+Bank Specification, Section 15). The following table gives what changes for
+the chip.
+
+==========================  ================================================
+Item                        Change
+==========================  ================================================
+Abstract                    None. The LEF is held to release 1.0's outline
+                            and pins by the view check.
+Timing views                The bank's own, built into ``build/views_lp/``
+                            by ``make views`` and held to the same checks
+                            as those of the earlier releases. Budgets are
+                            unchanged, and the figures are given below.
+Power                       10 to 15 mW lower (table below).
+Scan                        Chains of the bank's own layout (table below).
+==========================  ================================================
+
+12.1 Power for the Chip's Budget
+--------------------------------
+
+Every power figure handed to the chip before release 3.0 was the average
+over the whole workload run, of which about 44% is the code load over the
+ring with the bank idle. The power of steady operation is the figure for
+the chip's budget. The following table gives both for each release at its
+own clock, measured by sign-off on its own routed layout at the typical
+corner, with the stated 26 mW of the SRAMs. The steady window is the eight
+periods of the period figure (45,464 ns at 1.0 ns, 41,372 ns at 0.909 ns).
+Every figure is an estimate, because the SRAM views are typical-only
+stand-ins.
+
+==================================  ==========  ===========  ================
+Release                             Clock       Steady (mW)  Whole run (mW)
+==================================  ==========  ===========  ================
+1.1 (ECO layout eco-1)              1.0 ns      71.75        63.60
+2.1, the grade (layout grade-2)     0.909 ns    76.38        66.88
+3.0, low-power bank (layout lp-1)   1.0 ns      60.53        48.94
+==================================  ==========  ===========  ================
+
+Sixteen banks of release 1.1 take about 1,148 mW in steady operation,
+against the 1,018 mW that the run average gives, and sixteen low-power
+banks about 968 mW. Static IR drop of the low-power bank at its steady
+power is 1.07% on VDD and 1.00% on VSS (7.48 mV and 7.02 mV), within the
+3% of Section 6.
+
+12.2 Clocks and Port Timing
+---------------------------
+
+On the routed layout at SS the core clock reaches the registers at 276.2 to
+316.8 ps (skew 40.6 ps) and the SRAM clock pins at 327.4 to 347.9 ps, since
+each SRAM clock passes its gate and strong buffer. The Liberty insertion
+delay of the clock pins is the following.
+
+============  ======  ==============
+Clock pin     Corner  Liberty (ps)
+============  ======  ==============
+``clk``       SS      234.2 to 312.9
+``clk``       FF      125.9 to 168.2
+``ring_clk``  SS      94.6 to 105.5
+``ring_clk``  FF      51.2 to 58.8
+============  ======  ==============
+
+The input constraints, counted from the edge at the bank's clock pin as in
+Section 2.3, are the following.
+
+==============================  ========  ========  ========  ========  =======
+Ports                           Clock     Setup SS  Hold SS   Setup FF  Hold FF
+==============================  ========  ========  ========  ========  =======
+``smp_tdata``                   clk       -29.6 ps  148.4 ps  -30.5 ps  91.1 ps
+``smp_tvalid``, ``smp_tlast``,  clk       171.5 ps  143.0 ps  103.8 ps  78.3 ps
+``smp_tid``
+``det_tready``                  clk       50.7 ps   142.2 ps  35.8 ps   76.0 ps
+``ft_in``                       clk       -59.4 ps  144.8 ps  -44.4 ps  91.2 ps
+``ring_in_data``,               ring_clk  573.9 ps  22.0 ps   268.3 ps  16.1 ps
+``ring_in_valid``
+``scan_in[18:0]``               clk       27.8 ps   154.3 ps  3.0 ps    79.8 ps
+``scan_in[19]``                 ring_clk  87.1 ps   -41.7 ps  31.8 ps   -8.0 ps
+==============================  ========  ========  ========  ========  =======
+
+The clock-to-output delays at 5 fF are the following.
+
+=============================  ========  ==========  ==========  ===========
+Ports                          Clock     Longest SS  Longest FF  Shortest FF
+=============================  ========  ==========  ==========  ===========
+``smp_tready``                 clk       534.2 ps    284.3 ps    279.6 ps
+``det_tdata``, ``det_tvalid``  clk       484.7 ps    252.5 ps    212.0 ps
+``ft_out``                     clk       495.0 ps    249.6 ps    206.8 ps
+``ring_out_data``,             ring_clk  283.4 ps    137.6 ps    125.4 ps
+``ring_out_valid``
+``scan_out[18:0]``             clk       571.3 ps    290.4 ps    209.3 ps
+``scan_out[19]``               ring_clk  377.7 ps    190.6 ps    188.5 ps
+=============================  ========  ==========  ==========  ===========
+
+The combinational arcs are the following.
+
+===========  ==============================  ==========  ==========
+From         To                              Longest SS  Longest FF
+===========  ==============================  ==========  ==========
+``smp_tid``  ``smp_tready``                  86.4 ps     51.0 ps
+``rst_n``    ``smp_tready``, ``det_tvalid``  157.4 ps    85.4 ps
+===========  ==============================  ==========  ==========
+
+The feedthrough from one bank to the next at 1.0 ns keeps the following
+allowance (Section 4).
+
+=====  ======  ====================  =====================  =========
+Check  Corner  ``ft_out`` of bank k  ``ft_in`` of bank k+1  Allowance
+=====  ======  ====================  =====================  =========
+Setup  SS      495.0 ps, longest     -59.4 ps setup         534.4 ps
+Hold   FF      206.8 ps, shortest    91.2 ps hold           107.6 ps
+=====  ======  ====================  =====================  =========
+
+The ring and scan paths between banks run at 10 ns, as in Sections 5 and
+7, with allowances of at least 101.3 ps of hold and 9,112 ps of setup.
+
+12.3 Scan
+---------
+
+Pattern generation must take the chains of release 3.0 from its own
+scan-inserted netlist. They are listed in the following table, which ``make
+scan-table`` generates from the routed netlist of layout lp-1.
+
+.. include:: scan_chains_3_0.rst

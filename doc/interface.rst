@@ -541,3 +541,15 @@ Stream and ring timing      Unchanged in clock cycles of each domain: the
 
 The timing views of release 2.0 are written at 0.909 ns; the chip
 integration notes, Section 10, give their figures.
+
+
+10 Release 3.0: Low-Power Bank
+==============================
+
+The low-power bank, configuration ``fluke_corr_lp``, changes nothing at the
+ports. Its ports, pins, pin order, registers, reset lengths, stream and ring
+timing, cycle counts and results are release 1.1's at 1.0 ns, and its
+abstract is release 1.0's. The change lies inside the bank: each SRAM clock
+pin runs only in the cycles that access its port (FLUKE-CORR Correlator Bank
+Specification, Section 15). Its timing views are its own, and the chip
+integration notes, Section 12, give their figures and its power.

@@ -192,3 +192,45 @@ following stay open or estimated: ``smp_tid`` to ``smp_tready`` keeps
 3.6 ps of setup at SS, and SRAM timing, power and IR drop rest on
 typical-only views. ``rst_n`` must stay low for at least 36 clk cycles, as
 in release 2.0. Releases 1.0 and 1.1 are unchanged and still rebuild.
+
+
+5 Release 3.0: Low-Power Bank
+=============================
+
+Release 3.0 is the low-power bank, configuration ``fluke_corr_lp``: release
+1.1's design at 1.0 GHz with a clock gate on each of the eleven SRAM clock
+pins, open only in the cycles that access its port (FLUKE-CORR Correlator
+Bank Specification, Section 15). It drops in for release 1.1: the ports,
+pins, pin order, outline, register map, cycle timing and results are
+release 1.1's, and the abstract is release 1.0's. The release commit and
+the runs of its figures are named in the README.
+
+Its items are given in the following table.
+
+=========================  =========================================================
+Item                       Source
+=========================  =========================================================
+RTL change                 ``lp/patches/rtl_gates.patch`` on release 1.1's patched
+                           copy, in ``build/lp/src``
+Testbench change           ``lp/patches/tb_gating.patch``: the gating check by
+                           access and the steady window of the workload run
+Layout                     Flow variant ``lp`` (``lp/config.mk``, ``lp/cts_pre.tcl``,
+                           ``lp/cts_post.tcl``), results in ``build/lp/``
+Sign-off configuration     ``signoff/fluke_corr_lp.toml`` with
+                           ``signoff/fluke_corr_lp_common.toml`` and the locked
+                           ``signoff/fluke_corr_lp.limits.toml``
+Directed mutants           ``tests/cases/lp_mutants/mutants.toml``
+                           (``scripts/lp_mutant_list.py``), ``make lp-mutants``
+Views                      ``build/views_lp/`` by ``make views``
+Run record                 ``runs/lp_3_0.rst``
+=========================  =========================================================
+
+Power over the eight steady periods of the sustained workload is 60.5 mW
+against the goal of 67 mW, and 71.7 mW for release 1.1 in the same window;
+over the whole run it is 48.9 mW against release 1.1's 63.6 mW. Every
+power figure is an estimate, because it rests on the typical-only SRAM
+views. The release bars pass every check but the mutant draw, where only
+the main bench counts and three drawn mutants change nothing but an SRAM
+clock gate (``tb/pending``, a 'tool:' row; the directed mutants of the
+gates stand in). Releases 1.0, 1.1, 2.0 and 2.1 are unchanged and still
+rebuild.

@@ -808,3 +808,84 @@ is 5.17 us at 0.909 ns. Power on the sustained workload at 0.909 ns, with
 the stated 26 mW of the SRAMs of Section 11, must stay within 74 mW; the
 grade's sign-off measures it (README, release 2.0). Static IR drop keeps
 the limit of Section 11.
+
+
+15 Release 3.0: Low-Power Bank
+==============================
+
+This section is revision 3.0 of the specification. It states the low-power
+bank, configuration ``fluke_corr_lp``, a derivative of release 1.1 at
+1.0 ns. Sections 1 to 13 apply to it unchanged except where this section
+says otherwise, and releases 1.0, 1.1, 2.0 and 2.1 stay as they are.
+
+15.1 Scope
+----------
+
+The derivative has release 1.1's function, ports, pins, pin order, outline,
+cycle timing and results, so its abstract is release 1.0's and a period
+still takes 5,683 cycles. It differs only in the clocks of the nine SRAM
+macros. Each macro view draws 1.345 pJ on every edge of each clock pin, with
+or without an access, and seven of the eleven clock pins of release 1.1 run
+on the ungated core clock.
+
+15.2 Memory Clock Gates
+-----------------------
+
+Every macro clock pin has an integrated clock gate of its own in the macro's
+wrapper, eleven in all. A gate is open in exactly the cycles in which its
+port is accessed, as the following table gives, while the synchronized core
+reset is asserted, and while ``scan_en`` is 1 (its test enable).
+
+============================================  =========  ============  =========
+Gate                                          Macro pin  Clock in      Open with
+============================================  =========  ============  =========
+``u_smp_mem.u_cg``                            ``clk``    core clock    ``ce``
+``u_spec_mem.u_cg``                           ``clk``    core clock    ``ce``
+``u_code_mem.u_cg``                           ``clk``    core clock    ``ce``
+``u_ws_mem0.u_wr_cg``, ``u_ws_mem1.u_wr_cg``  ``wclk``   core clock    ``wr_en``
+``u_ws_mem0.u_rd_cg``, ``u_ws_mem1.u_rd_cg``  ``rclk``   core clock    ``rd_en``
+``u_acc_mem0.u_cg`` to ``u_acc_mem3.u_cg``    ``clk``    ``lane_clk``  ``ce``
+============================================  =========  ============  =========
+
+Every chip, read and write enable is a register output on the gate's own
+clock, or the OR or a select of two such outputs (sample store, code
+store), so the enable has its setup to the clock edge at the gate, and the
+gate's latch holds it over the high phase. No access moves. The accumulator gates stay behind the lanes' gate,
+which is open for every accumulator access. The code loader's writes fall
+while the bank is idle, so the code store's gate opens then, as its port
+is accessed.
+
+A single-port macro holds no valid read data after a cycle without a read
+(Section 5.1), so no unit relies on data that a closed gate leaves on the
+read port.
+
+15.3 Clock Tree
+---------------
+
+A gate of ICGx1 cannot drive a macro clock pin of 25 fF within the slew
+limit. Each memory gate therefore stands beside its macro's clock pin, is
+fed where release 1.0 feeds that pin's strong buffer (the parent net of the
+leaf buffer of the nearest register on the gate's clock), and drives the pin
+through that buffer. The limits of Section 7 hold: register skew within
+60 ps at SS and FF, insertion delay within 400 ps at SS with the SRAM clock
+pins included, and clock-path slew within 80 ps at every corner. Skew is
+counted over registers only.
+
+15.4 Gating Check
+-----------------
+
+The engine and lane gates keep the rule of Section 7. A memory gate is
+judged by access from the eighth cycle after a core reset ends: with
+``scan_en`` at 0 it must have no edge in a cycle without an access of its
+port, and an edge in every cycle with one.
+
+15.5 Steady Window and Power
+----------------------------
+
+The steady window is that of the period figure: from the first beat of the
+fourth pixel-0 period of the sustained workload to the first beat of the
+twelfth, eight whole periods (45,464 ns at 1.0 ns). The testbench prints
+its ends as ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, and power
+is measured over it. Power over the steady window, with the stated 26 mW of
+the SRAMs of Section 11, must stay within 67 mW. Static IR drop keeps the
+limit of Section 11.

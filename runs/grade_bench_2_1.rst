@@ -209,8 +209,9 @@ faults check of signoff-g3):
   offset 0``.
 
 A first version of the patch read the time in picoseconds as
-``longint'($realtime * 1000.0)``. The sign-off simulator took ``$realtime``
-as whole nanoseconds inside that cast, measured a 1,000 ps clk, and the
+``longint'($realtime * 1000.0)``. The sign-off simulator floors ``$realtime``
+to whole nanoseconds when it is multiplied (found by the audit of release
+3.0, ``runs/lp_3_0.rst``, Section 6), measured a 1,000 ps clk, and the
 ratio check failed the threshold run (``ring 10000 ps, 10 x clk 1000 ps``,
 in the first sign-off bench run of the patch, grade-bench-1). The patch now reads ``$realtime`` into a real variable
 first; the check failing there is the check working.
