@@ -292,6 +292,30 @@ netlist, the gating check in 12 of 12 runs, layout and clock checks, routed
 targets and the views, whose LEF equals release 1.0's pins. The release
 bars fail on the mutant draw alone (Section 6).
 
+Lines of the two reports follow, the first from signoff-lp2 and the last
+two from release-lp1.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 124 s
+   PASS  slack        36 of 36 items passed, 138 s
+   PASS  clocks       16 of 16 items passed, 628 s
+   PASS  power        4 of 4 items passed, 1002 s
+   PASS  gatesim      24 of 24 items passed, 1175 s
+   PASS  mutants      2 of 2 items passed, 1591 s
+   PASS  faults       4 of 4 items passed, 210 s
+   SIGNOFF PASS fluke_corr_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL fluke_corr_lp (not signed off): 30 passed; failed: mutants; ...
+
+``make signoff`` on a clean clone of commit e00bd82 (signoff-14, 167
+minutes, partly beside other runs) exited 0. It rebuilt all four layouts,
+each routed DEF equal byte for byte to its recorded layout (flow-5, eco-1,
+grade-2, lp-1), gave SIGNOFF PASS for each configuration, the bank's with
+31 checks and its record check within 2% of ``signoff.csv``, and passed
+every own check, the 1.0 ns edge comparison and the directed mutants of
+both changes.
+
 CI (``.ci/run``, empty HOME) passed on a clean clone of commit 7fbfa9d in
 21 minutes 40 s (ci-lp2) beside a sign-off run. Its steps were then timed
 one by one on a clean clone of commit e00bd82, beside ``make signoff`` and

@@ -50,6 +50,17 @@ signoff-12  9906693   make signoff     +3.6      0         +12.5      44        
 signoff-g3  7b337b5   sign-off, PASS   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 release-g2  7b337b5   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 signoff-13  7b337b5   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+record-p1   fdec1e7   power, record    n/a       n/a       n/a        5         n/a        41,403  n/a
+record-p2   fdec1e7   power, record    n/a       n/a       n/a        5         n/a        41,403  n/a
+record-p3   fdec1e7   power, record    n/a       n/a       n/a        44        n/a        41,615  n/a
+record-p4   fdec1e7   power, record    n/a       n/a       n/a        44        n/a        41,615  n/a
+lp-1        25e35f6   GDS (flow)       +19.2     0         +7.9       9         0          42,268  6,055
+record-p5   b86cc5b   power, record    n/a       n/a       n/a        9         n/a        42,268  6,055
+signoff-lp1 b86cc5b*  sign-off, FAIL   +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+signoff-lp2 7fbfa9d   sign-off, PASS   +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+release-lp1 e00bd82   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+release-lp2 e00bd82*  release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+signoff-14  e00bd82   make signoff     +19.3     0         +11.2      9         0 (drc)    42,268  6,055
 ==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -143,3 +154,35 @@ and DEFs, the grade SIGNOFF PASS with its DEF equal byte for byte to
 grade-2's, every own check, the pin table check, the 1.0 ns edge
 comparison and both sets of directed mutants passing; make exited 0. Its
 row gives the grade's figures.
+
+Rows record-p1 to signoff-14 are release 3.0, the low-power bank
+(``lp_3_0.rst``). record-p1 and record-p2 are release 1.1's sign-off power
+on its ECO layout eco-1 over the whole run and the steady window
+(``signoff/fluke_corr_eco_steady.toml``), record-p3 and record-p4 the
+grade's on grade-2, all with ``--only power`` before any RTL change, and
+record-p5 the bank's whole-run power on lp-1
+(``signoff/fluke_corr_lp_whole.toml``); their cell counts are those of the
+layouts measured. lp-1 is the bank's layout (``make lp-finish``, 8
+threads, routed DEF SHA-256 5ba7877a0e83268c...), made from working files
+whose layout inputs equal commit 25e35f6's; its flow figures are the
+flow's final report. signoff-lp1 ran on the working files of the first
+bench patch (marked *), before commit b86cc5b: 29 checks passed, and the
+mutant draw and the record check failed (``lp_3_0.rst``, Section 6).
+signoff-lp2 is the sign-off with ``--record`` on the working files of
+commit 7fbfa9d, SIGNOFF PASS with 30 checks; its figures are in
+``signoff.csv`` from commit e00bd82. release-lp1 is the release bars on
+commit e00bd82: 30 checks pass and the mutant draw fails, 25 of 30 by the
+main bench alone; release-lp2 is the same with ``patience = 4`` in the
+working configuration (marked *), with the same result.
+ci-lp1 is CI on a clean clone of commit 036c8c2, which
+failed in ``make model`` because the new mutant list lay beside the
+generated cases; ci-lp2, on commit 7fbfa9d, passed in 21 minutes 40 s
+beside signoff-lp2; ci-steps timed each step of CI alone on a clean clone
+of commit e00bd82 beside signoff-14 (``lp_3_0.rst``, Section 7).
+signoff-14 is ``make signoff`` on a clean clone of commit e00bd82 (167
+minutes, partly beside other runs): releases 1.0, 1.1 and 2.1 SIGNOFF PASS
+with their DEFs equal byte for byte to flow-5's, eco-1's and grade-2's,
+the low-power bank SIGNOFF PASS with 31 checks and its DEF equal byte for
+byte to lp-1's, and every own check and directed mutant set passing; make
+exited 0. Its row gives the bank's figures. ``layout_lp.png`` and ``congestion_lp.png`` (``make
+lp-pictures``) show lp-1.
