@@ -166,14 +166,14 @@ layouts measured. lp-1 is the bank's layout (``make lp-finish``, 8
 threads, routed DEF SHA-256 5ba7877a0e83268c...), made from working files
 whose layout inputs equal commit 25e35f6's; its flow figures are the
 flow's final report. signoff-lp1 ran on the working files of the first
-bench patch (marked *), before commit b86cc5b: 29 checks passed, and the
+bench patch (marked with an asterisk), before commit b86cc5b: 29 checks passed, and the
 mutant draw and the record check failed (``lp_3_0.rst``, Section 6).
 signoff-lp2 is the sign-off with ``--record`` on the working files of
 commit 7fbfa9d, SIGNOFF PASS with 30 checks; its figures are in
 ``signoff.csv`` from commit e00bd82. release-lp1 is the release bars on
 commit e00bd82: 30 checks pass and the mutant draw fails, 25 of 30 by the
 main bench alone; release-lp2 is the same with ``patience = 4`` in the
-working configuration (marked *), with the same result.
+working configuration (marked with an asterisk), with the same result.
 ci-lp1 is CI on a clean clone of commit 036c8c2, which
 failed in ``make model`` because the new mutant list lay beside the
 generated cases; ci-lp2, on commit 7fbfa9d, passed in 21 minutes 40 s
