@@ -11,57 +11,57 @@ from the layout flow's own reports; sign-off figures from the ``signoff``
 command with extracted parasitics, 5% OCV and 10% on the SRAMs. Cell counts
 are standard cells without taps and fill.
 
-==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
-Run         Commit    Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  GR ovfl.  DRC        Cells   Area (um2)
-==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
-syn-2       3154c7b   synthesis        -231      n/a       n/a        n/a       n/a        32,288  4,498
-place-1     1fedb30   placement        +22.7     0         -7.8       n/a       n/a        36,249  5,646
-flow-1      bde7707   GDS (flow)       +26.7     0         +2.1       26        0          41,075  6,110
-signoff-1   bde7707   sign-off         +37.3     0         +6.4       26        0 (drc)    41,075  5,968
-flow-3      e03c571   GDS (flow)       +14.9     0         +9.7       79        0          40,490  6,075
-signoff-2   e03c571   sign-off, PASS   +18.0     0         +9.3       79        0 (drc)    40,490  5,933
-signoff-3   8a32867   make signoff     +18.0     0         +9.3       79        0 (drc)    40,490  5,933
-flow-4      8dadea8   GDS (flow)       +0.5      0         +4.1       105       0          40,350  6,082
-signoff-4   8dadea8   sign-off, PASS   +42.0     0         +3.2       105       0 (drc)    40,350  5,940
-signoff-5   2084693   make signoff     +42.0     0         +3.2       105       0 (drc)    40,350  5,940
-grt-A*      481fadc   global route     -15.9     -52       +10.0      109       n/a        n/a     n/a
-grt-B*      481fadc   global route     -10.0     n/a       +10.0      5         n/a        n/a     n/a
-grt-D*      481fadc   global route     +14.3     n/a       n/a        4         n/a        n/a     n/a
-flow-5      ad6d58d   GDS (flow)       +12.0     0         +6.2       5         0          40,953  6,078
-signoff-6   830e565   sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-signoff-7   89c38bf   make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-release-1   54f42ed   sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-signoff-8   54f42ed   make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
-eco-1       28bf73a   ECO layout       n/a       n/a       n/a        n/a       0          41,403  n/a
-signoff-9   dd04ebb*  sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-release-2   4aba4d9   sign-off, FAIL   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-release-3   cc1c6a0   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-signoff-10  cc1c6a0   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-release-4   8ff0198   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-signoff-11  8ff0198   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
-syn-g       1d9b888   synthesis        -233      n/a       n/a        n/a       n/a        33,393  4,615
-grade-0     1d9b888*  GDS (flow)       -9.9      -10       +12.4      29        0          n/a     n/a
-grade-1     5483732*  GDS (flow)       +4.8      0         +10.1      n/a       0          n/a     n/a
-signoff-g1  5483732*  sign-off, FAIL   +4.8      0         +10.1      n/a       0 (drc)    41,486  6,017
-grade-2     ecdd860   GDS (flow)       +3.6      0         +12.5      44        0          41,615  6,045
-signoff-g2  ecdd860   sign-off, OPEN   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
-release-g1  730be43   release, FAIL    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
-signoff-12  9906693   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
-signoff-g3  7b337b5   sign-off, PASS   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
-release-g2  7b337b5   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
-signoff-13  7b337b5   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
-record-p1   fdec1e7   power, record    n/a       n/a       n/a        5         n/a        41,403  n/a
-record-p2   fdec1e7   power, record    n/a       n/a       n/a        5         n/a        41,403  n/a
-record-p3   fdec1e7   power, record    n/a       n/a       n/a        44        n/a        41,615  n/a
-record-p4   fdec1e7   power, record    n/a       n/a       n/a        44        n/a        41,615  n/a
-lp-1        25e35f6   GDS (flow)       +19.2     0         +7.9       9         0          42,268  6,055
-record-p5   b86cc5b   power, record    n/a       n/a       n/a        9         n/a        42,268  6,055
-signoff-lp1 b86cc5b*  sign-off, FAIL   +19.3     0         +11.2      9         0 (drc)    42,268  6,055
-signoff-lp2 7fbfa9d   sign-off, PASS   +19.3     0         +11.2      9         0 (drc)    42,268  6,055
-release-lp1 e00bd82   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
-release-lp2 e00bd82*  release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
-signoff-14  e00bd82   make signoff     +19.3     0         +11.2      9         0 (drc)    42,268  6,055
-==========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
+===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
+Run          Commit    Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  GR ovfl.  DRC        Cells   Area (um2)
+===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
+syn-2        3154c7b   synthesis        -231      n/a       n/a        n/a       n/a        32,288  4,498
+place-1      1fedb30   placement        +22.7     0         -7.8       n/a       n/a        36,249  5,646
+flow-1       bde7707   GDS (flow)       +26.7     0         +2.1       26        0          41,075  6,110
+signoff-1    bde7707   sign-off         +37.3     0         +6.4       26        0 (drc)    41,075  5,968
+flow-3       e03c571   GDS (flow)       +14.9     0         +9.7       79        0          40,490  6,075
+signoff-2    e03c571   sign-off, PASS   +18.0     0         +9.3       79        0 (drc)    40,490  5,933
+signoff-3    8a32867   make signoff     +18.0     0         +9.3       79        0 (drc)    40,490  5,933
+flow-4       8dadea8   GDS (flow)       +0.5      0         +4.1       105       0          40,350  6,082
+signoff-4    8dadea8   sign-off, PASS   +42.0     0         +3.2       105       0 (drc)    40,350  5,940
+signoff-5    2084693   make signoff     +42.0     0         +3.2       105       0 (drc)    40,350  5,940
+grt-A*       481fadc   global route     -15.9     -52       +10.0      109       n/a        n/a     n/a
+grt-B*       481fadc   global route     -10.0     n/a       +10.0      5         n/a        n/a     n/a
+grt-D*       481fadc   global route     +14.3     n/a       n/a        4         n/a        n/a     n/a
+flow-5       ad6d58d   GDS (flow)       +12.0     0         +6.2       5         0          40,953  6,078
+signoff-6    830e565   sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+signoff-7    89c38bf   make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+release-1    54f42ed   sign-off, PASS   +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+signoff-8    54f42ed   make signoff     +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+eco-1        28bf73a   ECO layout       n/a       n/a       n/a        n/a       0          41,403  n/a
+signoff-9    dd04ebb*  sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+release-2    4aba4d9   sign-off, FAIL   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+release-3    cc1c6a0   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+signoff-10   cc1c6a0   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+release-4    8ff0198   sign-off, PASS   +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+signoff-11   8ff0198   make signoff     +17.7     0         +11.4      n/a       0 (drc)    41,403  5,994
+syn-g        1d9b888   synthesis        -233      n/a       n/a        n/a       n/a        33,393  4,615
+grade-0      1d9b888*  GDS (flow)       -9.9      -10       +12.4      29        0          n/a     n/a
+grade-1      5483732*  GDS (flow)       +4.8      0         +10.1      n/a       0          n/a     n/a
+signoff-g1   5483732*  sign-off, FAIL   +4.8      0         +10.1      n/a       0 (drc)    41,486  6,017
+grade-2      ecdd860   GDS (flow)       +3.6      0         +12.5      44        0          41,615  6,045
+signoff-g2   ecdd860   sign-off, OPEN   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+release-g1   730be43   release, FAIL    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+signoff-12   9906693   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+signoff-g3   7b337b5   sign-off, PASS   +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+release-g2   7b337b5   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+signoff-13   7b337b5   make signoff     +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+record-p1    fdec1e7   power, record    n/a       n/a       n/a        5         n/a        41,403  n/a
+record-p2    fdec1e7   power, record    n/a       n/a       n/a        5         n/a        41,403  n/a
+record-p3    fdec1e7   power, record    n/a       n/a       n/a        44        n/a        41,615  n/a
+record-p4    fdec1e7   power, record    n/a       n/a       n/a        44        n/a        41,615  n/a
+lp-1         25e35f6   GDS (flow)       +19.2     0         +7.9       9         0          42,268  6,055
+record-p5    b86cc5b   power, record    n/a       n/a       n/a        9         n/a        42,268  6,055
+signoff-lp1  b86cc5b*  sign-off, FAIL   +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+signoff-lp2  7fbfa9d   sign-off, PASS   +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+release-lp1  e00bd82   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+release-lp2  e00bd82*  release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+signoff-14   e00bd82   make signoff     +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
 placement slack of place-1 before the clock tree and hold repair. The
