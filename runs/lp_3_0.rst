@@ -317,7 +317,9 @@ every own check, the 1.0 ns edge comparison and the directed mutants of
 both changes.
 
 CI (``.ci/run``, empty HOME) passed on a clean clone of commit 7fbfa9d in
-21 minutes 40 s (ci-lp2) beside a sign-off run. Its steps were then timed
+21 minutes 40 s (ci-lp2) beside a sign-off run, and on a clean clone of
+commit 6a47a03 in 21 minutes 35 s on an otherwise idle machine (ci-lp3),
+over the aim of 20 minutes and within 30. Its steps were then timed
 one by one on a clean clone of commit e00bd82, beside ``make signoff`` and
 a release run, as the following table gives.
 

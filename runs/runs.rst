@@ -177,7 +177,8 @@ working configuration (marked with an asterisk), with the same result.
 ci-lp1 is CI on a clean clone of commit 036c8c2, which
 failed in ``make model`` because the new mutant list lay beside the
 generated cases; ci-lp2, on commit 7fbfa9d, passed in 21 minutes 40 s
-beside signoff-lp2; ci-steps timed each step of CI alone on a clean clone
+beside signoff-lp2, and ci-lp3, on commit 6a47a03 with the machine
+otherwise idle, in 21 minutes 35 s; ci-steps timed each step of CI alone on a clean clone
 of commit e00bd82 beside signoff-14 (``lp_3_0.rst``, Section 7).
 signoff-14 is ``make signoff`` on a clean clone of commit e00bd82 (167
 minutes, partly beside other runs): releases 1.0, 1.1 and 2.1 SIGNOFF PASS
