@@ -19,7 +19,7 @@ GRADE_RTL      = $(filter-out %/models/%,$(shell python3 -c \
 GRADE_VARS = FLOW_CONFIG=grade/config.mk FLOW_VARIANT=grade FLOW_DIR=$(GRADE_DIR)/flow \
 	SYNTH_DIR=$(GRADE_DIR)/synth FLOW_SDC=grade/constraints/flow.sdc RTL_FILES="$(GRADE_RTL)" \
 	FLOW_EXTRA_SOURCES="grade/config.mk $(wildcard grade/*.tcl) grade/release_1_0_pins.txt" \
-	FUNC_SDC=grade/constraints/func.sdc
+	FUNC_SDC=grade/constraints/func.sdc CAPTURE_SDC=grade/constraints/capture.sdc
 GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
 
 .PHONY: grade-constraints grade-constraints-check grade-pins-check grade-source grade-synth grade-floorplan \
@@ -30,9 +30,10 @@ GRADE_RESULTS := $(abspath $(GRADE_DIR)/flow)/results/asap7/fluke_corr/grade
 #-------------------------------------------------------------------------------
 # Constraints
 #-------------------------------------------------------------------------------
-# grade/constraints holds release 1.1's functional and layout constraints with
-# core_clk at 909 ps, written by their generator. Scan shift runs at 10 ns in
-# both, so the grade reads constraints/shift.sdc as it is.
+# grade/constraints holds release 1.1's functional, at-speed capture and
+# layout constraints with core_clk at 909 ps, written by their generator.
+# Scan shift runs at 10 ns in both, so the grade reads constraints/shift.sdc
+# as it is.
 grade-constraints:
 	$(PYTHON) scripts/grade_constraints.py grade/constraints
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the 1.1 GHz grade's constraints from release 1.1's.
 
-The grade's functional and layout constraints are release 1.1's with
-core_clk at 909 ps. Each output file is generated here and committed; edit
+The grade's functional, at-speed capture and layout constraints are release
+1.1's with core_clk at 909 ps. Each output file is generated here and committed; edit
 constraints/ and run make grade-constraints, never the copies. The script
 fails unless every change it makes matches exactly once.
 
@@ -16,6 +16,7 @@ PERIOD_PS = 909
 # (source, output, what the output file is)
 FILES = [
     ("constraints/func.sdc", "func.sdc", "Functional mode of the 1.1 GHz grade"),
+    ("constraints/capture.sdc", "capture.sdc", "At-speed capture of the 1.1 GHz grade"),
     ("constraints/flow.sdc", "flow.sdc", "Layout constraints of the 1.1 GHz grade"),
 ]
 

@@ -16,16 +16,16 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 4.0, fakeregfile_128x64 = 
 [timing]
 max_delay_ns = 1.0              # crossings and asynchronous resets: an absolute bound, as at 1.0 GHz
 
-# clocks, functional mode
+# clocks, functional mode and at-speed capture
 [[timing.clock]]
 name           = "core_clk"
-modes          = ["func"]
+modes          = ["func", "capture"]
 period_ns      = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name           = "ring_clk"
-modes          = ["func"]
+modes          = ["func", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -39,7 +39,7 @@ uncertainty_ns = [0.008, 0.030]
 # sample input, west
 [[timing.port]]
 name      = "smp_*"
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
@@ -48,14 +48,14 @@ load_ff   = 5
 # feedthrough, west to east
 [[timing.port]]
 name     = "ft_in*"
-modes    = ["func"]
+modes    = ["func", "capture"]
 input_ns = [0.0, 0.450]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name      = "ft_out*"
-modes     = ["func"]
+modes     = ["func", "capture"]
 output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
@@ -63,7 +63,7 @@ load_ff   = 5
 # detections, north
 [[timing.port]]
 name      = "det_*"
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 driver    = "BUFx2_ASAP7_75t_R"
@@ -72,14 +72,14 @@ load_ff   = 5
 # register ring, north
 [[timing.port]]
 name      = "ring_in_*"
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "ring_out_*"
-modes     = ["func"]
+modes     = ["func", "capture"]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5

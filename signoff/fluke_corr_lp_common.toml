@@ -25,6 +25,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 #-------------------------------------------------------------------------------
 # Memories
 #-------------------------------------------------------------------------------
@@ -85,11 +89,12 @@ reason = "scan flops are swapped in and the 20 chains stitched after the floorpl
 #-------------------------------------------------------------------------------
 # Ports that the specification leaves to the implementation
 #-------------------------------------------------------------------------------
-# The chain ends keep the sample budget in functional mode, so that the
-# first and last register of every chain stay timed there too.
+# The chain ends keep the sample budget in functional mode and at-speed
+# capture, so that the first and last register of every chain stay timed
+# there too.
 [[timing.port]]
 name      = "scan_*"
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
