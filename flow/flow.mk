@@ -14,6 +14,7 @@ FLOW_VARIANT       ?= base
 FLOW_EXTRA_SOURCES ?=
 FUNC_SDC           ?= constraints/func.sdc
 SHIFT_SDC          ?= constraints/shift.sdc
+CAPTURE_SDC        ?= constraints/capture.sdc
 # The behavioral SRAM models are for simulation only. Synthesis takes the
 # macros from their Liberty views.
 RTL_FILES    ?= $(filter-out %/models/%,$(shell python3 -c \
@@ -97,8 +98,8 @@ timing:
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit -threads $(FLOW_THREADS) \
 	  flow/extract.tcl > $(TIMING_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(TIMING_DIR)/extract.log; exit 1; }
-	for mode in func shift; do for corner in SS TT FF; do \
-	  sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+	for mode in func shift capture; do for corner in SS TT FF; do \
+	  case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; *) sdc=$(CAPTURE_SDC);; esac; \
 	  LAYOUT_CORNER=$$corner LAYOUT_SDC=$$sdc \
 	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_SPEF=$(TIMING_DIR)/final.spef \
 	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -no_splash -exit -threads $(FLOW_THREADS) \

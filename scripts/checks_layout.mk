@@ -36,8 +36,9 @@ $(FLOORPLAN_DEF): $(FLOW_RESULTS)/2_floorplan.odb
 # Layout checks
 #-------------------------------------------------------------------------------
 # Every check runs, and the target fails at the end if any of them failed.
-# The clock trees are measured in the functional mode, since the shift mode
-# holds the clock gates open by case analysis. Slew is read in both modes.
+# Latency and skew are measured in the functional mode, since the shift mode
+# holds the clock gates open by case analysis. Slew is read at every corner
+# of every mode.
 layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(ROUTED_SPEF)
 	mkdir -p $(CHECKS_DIR)
 	@failed=""; \
@@ -48,8 +49,10 @@ layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(ROUTED_SPEF)
 	for corner in SS FF; do \
 	  $(call layout_step,$(CHECKS_DIR)/clock_latency_$$corner,$(ROUTED) LAYOUT_CORNER=$$corner \
 	    LAYOUT_SDC=$(FUNC_SDC),clock_latency.tcl); \
-	  for mode in func shift; do \
-	    sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+	done; \
+	for corner in SS TT FF; do \
+	  for mode in func shift capture; do \
+	    case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; *) sdc=$(CAPTURE_SDC);; esac; \
 	    $(call layout_step,$(CHECKS_DIR)/clock_slew_$${corner}_$$mode,$(ROUTED) LAYOUT_CORNER=$$corner \
 	      LAYOUT_SDC=$$sdc,clock_slew.tcl); \
 	  done; \
@@ -121,6 +124,7 @@ view-set: $(VIEWS_LAYOUT).gds $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).v | $(VIEWS_SP
 	cp $(VIEWS_SPEF)       $(VIEWS_DIR)/fluke_corr.spef
 	cp $(FUNC_SDC) $(VIEWS_DIR)/sdc/func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/sdc/shift.sdc
+	cp $(CAPTURE_SDC) $(VIEWS_DIR)/sdc/capture.sdc
 	cp flow/slices.tcl flow/slice_map.tcl $(VIEWS_DIR)/slices/
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_SDC)
 	@failed=""; \

@@ -299,8 +299,45 @@ says    = "attribute direction has no semicolon"
 needs   = ["build/views/fluke_corr.gds", "build/views/fluke_corr.lef",
            "build/views/fluke_corr_ss.lib", "build/views/fluke_corr_ff.lib",
            "build/views/fluke_corr.v", "build/views/fluke_corr.spef",
-           "build/views/sdc/func.sdc", "build/views/sdc/shift.sdc",
+           "build/views/sdc/func.sdc", "build/views/sdc/shift.sdc", "build/views/sdc/capture.sdc",
            "build/views/slices/slices.tcl", "build/views/slices/slice_map.tcl",
            "build/views/run/func_model.sdc",
            "build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true
+
+[[fault]]
+name    = "capture_constraints_left_out_of_views"
+build   = "tclsh tests/cases/faults/capture_view_missing.tcl build/views/sdc/capture.sdc"
+command = "python3 scripts/layout/check_views.py build/views --def build/flow/results/asap7/fluke_corr/base/6_final.def --sdc build/views/run/func_model.sdc"
+says    = "sdc/capture.sdc is missing or empty"
+needs   = ["build/views/fluke_corr.gds", "build/views/fluke_corr.lef",
+           "build/views/fluke_corr_ss.lib", "build/views/fluke_corr_ff.lib",
+           "build/views/fluke_corr.v", "build/views/fluke_corr.spef",
+           "build/views/sdc/func.sdc", "build/views/sdc/shift.sdc", "build/views/sdc/capture.sdc",
+           "build/views/slices/slices.tcl", "build/views/slices/slice_map.tcl",
+           "build/views/run/func_model.sdc",
+           "build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true
+
+[[fault]]
+name    = "capture_view_at_shift_period"
+build   = "tclsh tests/cases/faults/capture_view_period.tcl build/views/sdc/capture.sdc 10000"
+command = "python3 scripts/layout/check_views.py build/views --def build/flow/results/asap7/fluke_corr/base/6_final.def --sdc build/views/run/func_model.sdc"
+says    = "sdc/capture.sdc gives core_clk a period of 10000.0"
+needs   = ["build/views/fluke_corr.gds", "build/views/fluke_corr.lef",
+           "build/views/fluke_corr_ss.lib", "build/views/fluke_corr_ff.lib",
+           "build/views/fluke_corr.v", "build/views/fluke_corr.spef",
+           "build/views/sdc/func.sdc", "build/views/sdc/shift.sdc", "build/views/sdc/capture.sdc",
+           "build/views/slices/slices.tcl", "build/views/slices/slice_map.tcl",
+           "build/views/run/func_model.sdc",
+           "build/flow/results/asap7/fluke_corr/base/6_final.def"]
+release = true
+
+[[fault]]
+name    = "leaf_clock_buffers_weak_in_capture"
+build   = "tclsh tests/cases/faults/clock_leaf_weak.tcl build/flow/results/asap7/fluke_corr/base/6_final.def"
+command = "env LAYOUT_DEF=build/flow/results/asap7/fluke_corr/base/6_final.def LAYOUT_SPEF=build/flow/results/asap7/fluke_corr/base/6_final.spef LAYOUT_CORNER=TT LAYOUT_SDC=constraints/capture.sdc QT_QPA_PLATFORM=offscreen FLOW_HOME=/opt/orfs/flow openroad -no_splash -no_init -threads 2 -exit scripts/layout/clock_slew.tcl"
+says    = "clock slew check FAIL at TT capture"
+needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def",
+           "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
 release = true

@@ -226,3 +226,19 @@ name    = "grade_mutant_that_changes_nothing"
 patch   = "tests/cases/faults/eco_mutant_no_change.patch"
 command = "make --no-print-directory grade-mutants"
 says    = "FAIL eco mutants"
+
+# The grade's capture view must carry the grade's own 909 ps, never release
+# 1.0's period.
+[[fault]]
+name    = "grade_capture_view_at_release_1_0_period"
+build   = "tclsh tests/cases/faults/capture_view_period.tcl build/views_grade/sdc/capture.sdc 1000"
+command = "python3 scripts/layout/check_views.py build/views_grade --def build/grade/flow/results/asap7/fluke_corr/grade/6_final.def --sdc build/views_grade/run/func_model.sdc --same-abstract build/views/fluke_corr.lef"
+says    = "sdc/capture.sdc gives core_clk a period of 1000.0, sdc/func.sdc 909.0"
+needs   = ["build/views_grade/fluke_corr.gds", "build/views_grade/fluke_corr.lef",
+           "build/views_grade/fluke_corr_ss.lib", "build/views_grade/fluke_corr_ff.lib",
+           "build/views_grade/fluke_corr.v", "build/views_grade/fluke_corr.spef",
+           "build/views_grade/sdc/func.sdc", "build/views_grade/sdc/shift.sdc", "build/views_grade/sdc/capture.sdc",
+           "build/views_grade/slices/slices.tcl", "build/views_grade/slices/slice_map.tcl",
+           "build/views_grade/run/func_model.sdc", "build/views/fluke_corr.lef",
+           "build/grade/flow/results/asap7/fluke_corr/grade/6_final.def"]
+release = true

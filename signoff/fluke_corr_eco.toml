@@ -237,7 +237,7 @@ says    = "pin det_tvalid is at"
 needs   = ["build/views_eco/fluke_corr.gds", "build/views_eco/fluke_corr.lef",
            "build/views_eco/fluke_corr_ss.lib", "build/views_eco/fluke_corr_ff.lib",
            "build/views_eco/fluke_corr.v", "build/views_eco/fluke_corr.spef",
-           "build/views_eco/sdc/func.sdc", "build/views_eco/sdc/shift.sdc",
+           "build/views_eco/sdc/func.sdc", "build/views_eco/sdc/shift.sdc", "build/views_eco/sdc/capture.sdc",
            "build/views_eco/slices/slices.tcl", "build/views_eco/slices/slice_map.tcl",
            "build/views_eco/run/func_model.sdc", "build/views/fluke_corr.lef",
            "build/eco/layout/eco_final.def"]

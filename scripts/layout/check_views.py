@@ -19,6 +19,7 @@ VIEWS = [
     f"{TOP}.spef",
     "sdc/func.sdc",
     "sdc/shift.sdc",
+    "sdc/capture.sdc",
     "slices/slices.tcl",
     "slices/slice_map.tcl",
 ]
@@ -615,6 +616,46 @@ def read_sdc(path):
     return clocks, constants
 
 
+def sdc_mode(path):
+    """Clock periods by name and case analysis values by port of one mode file."""
+    text = read_text(path)
+    periods = {}
+    for match in re.finditer(r"^\s*create_clock\b([^\n]*)", text, re.M):
+        line = match.group(1)
+        name = re.search(r"-name\s+(\w+)", line)
+        period = re.search(r"-period\s+([0-9.]+)", line)
+        if not (name and period):
+            raise ViewError(f"{path}: create_clock without -name and -period: {line.strip()}")
+        periods[name.group(1)] = float(period.group(1))
+    cases = dict((port, value) for value, port in re.findall(
+        r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?\s*(\w+)", text, re.M))
+    if not periods:
+        raise ViewError(f"{path} creates no clock")
+    return periods, cases
+
+
+# At-speed capture runs both clocks at their functional periods, with the
+# functional scan enable and the test mode and reset pins of launch and capture.
+CAPTURE_CASES = {"scan_en": "0", "test_mode": "1", "rst_n": "1", "ring_rst_n": "1"}
+
+
+def check_capture(functional, capture):
+    func_periods, _ = functional
+    capture_periods, cases = capture
+    for clock in sorted(set(func_periods) | set(capture_periods)):
+        want = func_periods.get(clock)
+        have = capture_periods.get(clock)
+        if want != have:
+            fail(f"sdc/capture.sdc gives {clock} a period of {have}, sdc/func.sdc {want}")
+        else:
+            print(f"sdc/capture.sdc  {clock:<9} period {have:g} as in sdc/func.sdc")
+    for port, value in CAPTURE_CASES.items():
+        if cases.get(port) != value:
+            fail(f"sdc/capture.sdc holds {port} at {cases.get(port, 'no value')}, at-speed capture needs {value}")
+    if all(cases.get(port) == value for port, value in CAPTURE_CASES.items()):
+        print("sdc/capture.sdc  " + ", ".join(f"{port} {value}" for port, value in CAPTURE_CASES.items()))
+
+
 def check_liberty(view, pins, ports, clocks, constants):
     setup_hold = re.compile(r"(setup|hold|recovery|removal)_(rising|falling)")
     launch = {"rising_edge", "falling_edge"}
@@ -799,6 +840,12 @@ def main():
         reference = attempt(read_lef, args.same_abstract)
         if macro and reference:
             check_same_abstract(macro, reference, args.same_abstract)
+
+    # Mode files
+    functional = attempt(sdc_mode, path_of("sdc/func.sdc"))
+    capture = attempt(sdc_mode, path_of("sdc/capture.sdc"))
+    if functional and capture:
+        check_capture(functional, capture)
 
     # Timing views
     sdc = attempt(read_sdc, args.sdc)
