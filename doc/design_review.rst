@@ -327,3 +327,61 @@ R3   The gating and 1.0 ns edge      Minor     Short scripts                 Eac
                                                                              grade-edges-1ns pass in make
                                                                              signoff (signoff-14).
 ===  ==============================  ========  ============================  ============================
+
+
+5 Findings of At-Speed Capture
+==============================
+
+The following table gives the findings of the change review of at-speed
+capture (FLUKE-CORR Architecture Plan, change review "at-speed capture
+(release 3.1)", C1 to C6, and "Release 3.0 as read", P1 to P3), with the
+fix and the test or run that covers each. The runs are those of
+``runs/capture_3_1.rst``.
+
+===  ==============================  ========  ============================  ============================
+ID   Failing case                    Severity  Fix                           Covered by
+===  ==============================  ========  ============================  ============================
+C1   With ``test_mode`` at 1 and     Serious   ``constraints/capture.sdc``   Crossings, constrained and
+     ``scan_en`` at 0 the bypass               holds ``rst_n`` and           exceptions pass in mode
+     passes both reset pins into               ``ring_rst_n`` at 1 and has   capture for every
+     the synchronous resets, and               no reset bounds.              configuration (cap-1,
+     the reset crossing entry                                                cap-g1, signoff-15).
+     names mode func only.
+C2   A third mode moves the          Serious   Each configuration was run    Record check of every
+     recorded exceptions and timed             once with ``--record``        configuration in
+     endpoints far beyond 2%.                  (``--only timing``).          signoff-15; figures before
+                                                                             and after in the record.
+C3   The grade would read the        Serious   The grade's generator writes  ``make
+     bank's capture file at                    its capture file from the     grade-constraints-check``
+     1,000 ps.                                 bank's at 909 ps; the         in CI; the grade's views
+                                               grade's sign-off and views    check and its planted fault
+                                               name it.                      of a capture view at
+                                                                             1,000 ps (release-cg1).
+C4   The own clock-slew and view     Minor     Slew is read at SS, TT and    Own checks of every
+     checks list two modes.                    FF in all three modes; the    configuration in
+                                               view check holds              signoff-15; planted faults
+                                               ``sdc/capture.sdc`` to the    of the missing capture
+                                               functional periods and held   view, the capture view at
+                                               pins.                         the shift rate and weak
+                                                                             leaf buffers in capture
+                                                                             (release-c1).
+C5   An ECO on flow-5 would change   Minor     No violation appeared in      Byte-equal DEFs of all four
+     eco-1 and the [frozen] starts             capture, so no layout         layouts in signoff-15.
+     of the grade and the bank.                changed.
+C6   The fall of ``scan_en`` is      Minor     The integration notes state   Integration notes, Section
+     timed in no sign-off mode.                that it must settle within    7.2.
+                                               one dead cycle at the shift
+                                               rate and that the views
+                                               carry no arc for it.
+P1   The bank's release mutant bar   Minor     The 'tool:' row stays as      ``signoff run
+     was checked against the                   locked.                       signoff/fluke_corr_lp.toml
+     command's rules.                                                        --release`` fails on that
+                                                                             row alone (release-lp3).
+P2   The README's release 3.0 table  Minor     The table names make          README, Section 5.
+     gave the directed mutants and             lp-mutants and make
+     the gating check to runs that             lp-checks inside
+     did not run them.                         signoff-14.
+P3   The integration notes said      Minor     Capture is timed in every     Integration notes, Section
+     that capture at speed is not              configuration, and the        7.
+     timed.                                    sentence is gone.
+===  ==============================  ========  ============================  ============================

@@ -326,13 +326,81 @@ The kit's scan flip-flops have only an inverted output, so each stage of a
 chain inverts the shifted data, and pattern generation must count the
 inversions of each chain from the scan-inserted netlist.
 
-Of the test modes only shift is timed, at SS, TT and FF in run signoff-6.
-Capture at speed is not timed, so capture cycles must run at the shift
-rate. The scan arcs of the views (Section 2.3) belong to the same registers
-and clock trees in both modes, and they serve the chip's shift timing.
-Where the chip joins the chains of two banks, the views of run flow-5 leave
-115.1 ps of hold margin at FF for the skew less the wire, and setup is far
-from critical at 100 MHz.
+7.1 Test Modes
+--------------
+
+Two test modes are timed besides ``func``, in every configuration of the
+bank (releases 1.0, 1.1, 2.x and 3.0). The pins that pattern generation
+must hold in each mode, and the constraint file with which sign-off times
+it, are given in the following table. The grade's files are in
+``grade/constraints/`` and differ only in the period of ``clk``.
+
+===========  =========  ===========  ==========  ==============  ===============  ===========================
+Mode         scan_en    test_mode    rst_n       ring_rst_n      Clocks           Constraints
+===========  =========  ===========  ==========  ==============  ===============  ===========================
+``shift``    1          1            free        free            both 10 ns       ``constraints/shift.sdc``
+``capture``  0          1            1           1               functional       ``constraints/capture.sdc``
+===========  =========  ===========  ==========  ==============  ===============  ===========================
+
+In shift every scan flip-flop takes its scan input and both clock gates are
+held open by their test enable. In capture every scan flip-flop takes its
+functional input, the clock gates follow their functional enables, and
+``test_mode`` keeps the reset synchronizers bypassed, so each reset pin
+would reach its domain's synchronous resets directly. Pattern generation
+must therefore hold both reset pins high during at-speed capture and apply
+the reset pulse of a stuck-at pattern only at the shift rate.
+
+7.2 At-Speed Capture
+--------------------
+
+Transition-delay patterns are launched off capture, as follows:
+
+1. The chains are loaded at the shift rate with ``scan_en`` and
+   ``test_mode`` at 1.
+2. ``scan_en`` falls during dead cycles at the shift rate, with no clock
+   pulse in the cycle in which it changes.
+3. Two pulses of ``clk`` at its functional period (1.0 ns, or 0.909 ns for
+   the grade) launch and capture. ``ring_clk`` pulses at 10 ns where the
+   pattern tests chain 19.
+4. ``scan_en`` rises again during dead cycles, and the chains are unloaded
+   at the shift rate.
+
+``scan_en`` is held by case analysis in all three sign-off modes, so its
+fall and rise are bounded only by the layout's constraints, at 10 ns. It
+must settle at every scan flip-flop and clock gate within one dead cycle at
+the shift rate, and the views carry no arc for it.
+
+The chip times each test mode with the bank's Liberty views and SPEF of
+Section 8, which are written in mode ``func``, and with its own constraints
+for that mode, holding the pins of the table above. The bank's own file of
+each mode is handed over in ``sdc/`` of the views. The files and views of
+each configuration are given in the following table.
+
+===================  ====================================  ===========================  =========================
+Configuration        Capture constraints                   Shift constraints            Views
+===================  ====================================  ===========================  =========================
+1.0, ``fluke_corr``  ``constraints/capture.sdc``           ``constraints/shift.sdc``    ``build/views/``
+1.1, ECO             ``constraints/capture.sdc``           ``constraints/shift.sdc``    ``build/views_eco/``
+2.x, 1.1 GHz grade   ``grade/constraints/capture.sdc``     ``constraints/shift.sdc``    ``build/views_grade/``
+3.0, low power       ``constraints/capture.sdc``           ``constraints/shift.sdc``    ``build/views_lp/``
+===================  ====================================  ===========================  =========================
+
+The port arcs of the views serve capture unchanged, because capture
+differs from function only in the reset bypass, which the held reset pins
+keep out of every path.
+Sign-off gave capture the setup and hold slack of function at SS, TT and
+FF in every configuration, except that release 1.1's worst functional path
+at SS, from ``rst_n`` to ``det_tvalid``, does not exist in capture (Section
+13).
+
+The scan arcs of the views (Section 2.3) belong to the same registers and
+clock trees in every mode, and they serve the chip's shift timing. Where the
+chip joins the chains of two banks, the views of run flow-5 leave 115.1 ps
+of hold margin at FF for the skew less the wire, and setup is far from
+critical at 100 MHz.
+
+7.3 Chains
+----------
 
 The chains of the routed netlist are listed in the following table, which
 ``make scan-table`` generates from that netlist. The clock of each register
@@ -362,8 +430,8 @@ File                   Content
 ``fluke_corr.v``       Routed, scan-inserted Verilog netlist
 ``fluke_corr.spef``    Parasitics of the routed layout from the
                        kit's extraction rules, for every corner
-``sdc/``               Constraints of the modes ``func`` and
-                       ``shift``
+``sdc/``               Constraints of the modes ``func``,
+                       ``shift`` and ``capture``
 ``slices/``            Bit-slice placement script of the engine
                        and lane registers, with its map
 =====================  ========================================
@@ -389,6 +457,8 @@ set of rules for every corner, so one SPEF serves both timing views.
   names no net or instance that the netlist lacks.
 - Every instance of the netlist is a DEF component of the same cell, and the
   top cell of the GDS spans the die.
+- ``sdc/capture.sdc`` gives each clock the period of ``sdc/func.sdc`` and
+  holds ``scan_en`` at 0, ``test_mode`` at 1 and both reset pins at 1.
 - Every simple attribute of both Liberty views ends with its semicolon.
   OpenROAD's timing model writer leaves the one of ``area`` out, so the
   view build adds it before the check.
@@ -775,3 +845,29 @@ scan-inserted netlist. They are listed in the following table, which ``make
 scan-table`` generates from the routed netlist of layout lp-1.
 
 .. include:: scan_chains_3_0.rst
+
+
+13 Release 3.1: At-Speed Capture
+================================
+
+Release 3.1 times at-speed capture in every configuration (Section 7). No
+RTL, pin, layout or view other than ``sdc/capture.sdc`` changes, so every
+earlier section and the views of each configuration stand. The setup and
+hold slack that sign-off gives in each mode is the following, in ps, from
+the record runs on the unchanged layouts (``runs/capture_3_1.rst``).
+
+=======================  =======  ==========  ==========  ==========  ==========  ==========  ==========
+Configuration            Mode     Setup SS    Hold SS     Setup TT    Hold TT     Setup FF    Hold FF
+=======================  =======  ==========  ==========  ==========  ==========  ==========  ==========
+1.0 (flow-5)             func     +22.2       +30.7       +94.0       +18.9       +109.7      +11.4
+1.0 (flow-5)             capture  +22.2       +30.7       +94.0       +18.9       +109.7      +11.4
+1.1 (eco-1)              func     +17.7       +30.7       +93.9       +18.9       +109.6      +11.4
+1.1 (eco-1)              capture  +19.7       +30.7       +93.9       +18.9       +109.6      +11.4
+2.1, grade (grade-2)     func     +3.6        +30.7       +24.8       +20.1       +35.5       +12.5
+2.1, grade (grade-2)     capture  +3.6        +30.7       +24.8       +20.1       +35.5       +12.5
+3.0, low power (lp-1)    func     +19.3       +23.7       +96.3       +18.2       +111.2      +11.2
+3.0, low power (lp-1)    capture  +19.3       +23.7       +96.3       +18.2       +111.2      +11.2
+=======================  =======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The grade's capture file runs ``clk`` at 0.909 ns, as its functional file
+does, and its views carry it in ``build/views_grade/sdc/capture.sdc``.

@@ -234,3 +234,44 @@ the main bench counts and three drawn mutants change nothing but an SRAM
 clock gate (``tb/pending``, a 'tool:' row; the directed mutants of the
 gates stand in). Releases 1.0, 1.1, 2.0 and 2.1 are unchanged and still
 rebuild.
+
+
+6 Release 3.1: At-Speed Capture
+===============================
+
+Release 3.1 adds a timed at-speed capture mode, ``capture``, to every
+configuration of the bank, so that the chip can run transition-delay
+patterns launched off capture besides stuck-at ones (FLUKE-CORR Correlator
+Bank Specification, Section 9). No RTL, testbench or layout input changes,
+so the routed layouts of releases 1.0, 1.1, 2.1 and 3.0 are rebuilt byte
+for byte and signed off again in three modes. The release commit and the runs
+of its figures are named in the README.
+
+Its items are given in the following table.
+
+=========================  =========================================================
+Item                       Source
+=========================  =========================================================
+Capture constraints        ``constraints/capture.sdc``, and the grade's
+                           ``grade/constraints/capture.sdc`` written from it at
+                           909 ps by ``scripts/grade_constraints.py``
+Locked limits              Mode ``capture`` on the functional clock and port
+                           entries of all three limit files
+Sign-off configurations    ``[[mode]] capture`` in ``signoff/fluke_corr.toml``,
+                           ``fluke_corr_eco.toml``, ``fluke_corr_1100.toml`` and
+                           ``fluke_corr_lp_common.toml``
+Own checks                 Clock-path slew at SS, TT and FF in all three modes;
+                           the view check covers ``sdc/capture.sdc``
+Views                      ``sdc/capture.sdc`` in each view set
+Run record                 ``runs/capture_3_1.rst``
+=========================  =========================================================
+
+Capture is never worse than function. With ``scan_en`` at 0 it differs
+from function only in the reset bypass, which the held reset pins keep out
+of every path, so its slack equals function's at every corner of every
+configuration but one: release 1.1's worst functional path at SS runs from
+``rst_n`` to ``det_tvalid`` (+17.7 ps), which capture does not have, and its
+capture setup slack at SS is +19.7 ps.
+
+The chip's procedure and the pins that pattern generation must hold are in
+the FLUKE-CORR Integration Notes, Section 7.

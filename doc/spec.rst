@@ -43,8 +43,9 @@ Core clock        ``core_clk`` on port ``clk``, 1.0 ns in mode ``func``,
 Ring clock        ``ring_clk`` on port ``ring_clk``, 10 ns, asynchronous to
                   the core
 Resets            ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
-Modes             ``func``, and ``shift`` with ``scan_en`` = 1 and
-                  ``test_mode`` = 1
+Modes             ``func``, ``shift`` (``scan_en`` = 1, ``test_mode``
+                  = 1) and ``capture`` (``scan_en`` = 0, ``test_mode`` =
+                  1, clocks at their ``func`` periods)
 ================  ==========================================================
 
 The ports and the register map are given in the FLUKE-CORR Interface
@@ -541,6 +542,20 @@ gates and ``test_mode`` = 1 bypasses the reset synchronizers. The kit's scan
 flip-flop has only an inverted output, so every stage of a chain inverts the
 shifted data. The scan ports are declared in the RTL with the outputs tied
 low.
+
+Mode ``capture`` is the launch and capture of transition-delay patterns,
+launched off capture, from revision 3.1 on. The chains are loaded and
+unloaded in mode ``shift``. Between them ``scan_en`` is 0, so every scan
+flip-flop takes its functional input and the clock gates follow their
+functional enables, and ``test_mode`` stays 1. Two pulses of ``clk`` at its
+functional period launch and capture. Both reset pins are held at 1
+throughout, because with the synchronizers bypassed either pin would
+otherwise reach its domain's synchronous resets within the cycle. A reset
+pulse of a stuck-at pattern is applied at the shift rate only. The mode is
+timed with both clocks at their functional periods and uncertainties, the
+port budgets of Section 12.2 and the crossing bound of Section 12.3.
+``scan_en`` is held by case analysis in every timed mode and must settle
+within one dead cycle at the shift rate.
 
 
 10 Floorplan
