@@ -61,6 +61,17 @@ signoff-lp2  7fbfa9d   sign-off, PASS   +19.3     0         +11.2      9        
 release-lp1  e00bd82   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
 release-lp2  e00bd82*  release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
 signoff-14   e00bd82   make signoff     +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+cap-1        d686835   timing, PASS     +22.2     0         +11.4      5         n/a        40,953  n/a
+cap-g1       d686835   timing, PASS     +3.6      0         +12.5      44        n/a        41,615  n/a
+record-c1    d686835   timing, record   +22.2     0         +11.4      5         n/a        40,953  n/a
+record-c2    d686835   timing, record   +17.7     0         +11.4      n/a       n/a        41,403  n/a
+record-c3    d686835   timing, record   +3.6      0         +12.5      44        n/a        41,615  n/a
+record-c4    d686835   timing, record   +19.3     0         +11.2      9         n/a        42,268  n/a
+ci-c1        6e1afac   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
+signoff-15   6e1afac   make signoff     +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+release-lp3  6e1afac   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+release-c1   6e1afac   release, PASS    +22.2     0         +11.4      5         0 (drc)    40,953  5,936
+release-cg1  6e1afac   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -187,3 +198,21 @@ the low-power bank SIGNOFF PASS with 31 checks and its DEF equal byte for
 byte to lp-1's, and every own check and directed mutant set passing; make
 exited 0. Its row gives the bank's figures. ``layout_lp.png`` and ``congestion_lp.png`` (``make
 lp-pictures``) show lp-1.
+
+Rows cap-1 to release-cg1 are release 3.1, at-speed capture (``capture_3_1.rst``).
+cap-1 and cap-g1 ran ``--only timing,crossings`` on flow-5 and grade-2 with
+the capture mode, and record-c1 to record-c4 ``--record --only timing`` on
+flow-5, eco-1, grade-2 and lp-1, all on the constraints and limits of
+commit d686835 and the unchanged layouts; their slack is the worst over the
+three modes, and their cell counts are those of the layouts timed. ci-c1 is
+CI on a clean clone of commit 6e1afac, which passed in 19 minutes 57 s
+beside signoff-15. signoff-15 is ``make signoff`` on a clean clone of
+commit 6e1afac (146 minutes, partly beside other runs): all four
+configurations SIGNOFF PASS in modes func, shift and capture, with their
+DEFs equal byte for byte to flow-5's, eco-1's, grade-2's and lp-1's, every
+own check and directed mutant set passing, and make exited 0; its row gives
+the bank's figures. release-lp3 is the bank's release bars on the files of
+commit 6e1afac: 30 checks pass and the mutant draw fails, 25 of 30 by the
+main bench alone, on the locked 'tool:' row. release-c1 and release-cg1
+are the release bars of release 1.0 and the grade on the same files, both
+SIGNOFF PASS with their planted faults (18 of 18 and 5 of 5).
