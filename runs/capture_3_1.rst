@@ -151,7 +151,8 @@ against 26, on the locked 'tool:' row, as in release 3.0:
    SIGNOFF FAIL fluke_corr_lp (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, levels
 
 CI passed on a clean clone of commit 6e1afac in 19 minutes 57 s beside
-signoff-15 (run ci-c1). Its early sign-off of the bank's placement checks
+signoff-15 (run ci-c1), and on a clean clone of commit 436c117 in 16
+minutes 36 s with the machine otherwise idle (run ci-c2). Its early sign-off of the bank's placement checks
 the capture mode too (``sdc 33 of 33``, ``constrained 26 of 26``).
 
 

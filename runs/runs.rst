@@ -72,6 +72,7 @@ signoff-15   6e1afac   make signoff     +19.3     0         +11.2      9        
 release-lp3  6e1afac   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
 release-c1   6e1afac   release, PASS    +22.2     0         +11.4      5         0 (drc)    40,953  5,936
 release-cg1  6e1afac   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
+ci-c2        436c117   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -199,7 +200,7 @@ byte to lp-1's, and every own check and directed mutant set passing; make
 exited 0. Its row gives the bank's figures. ``layout_lp.png`` and ``congestion_lp.png`` (``make
 lp-pictures``) show lp-1.
 
-Rows cap-1 to release-cg1 are release 3.1, at-speed capture (``capture_3_1.rst``).
+Rows cap-1 to ci-c2 are release 3.1, at-speed capture (``capture_3_1.rst``).
 cap-1 and cap-g1 ran ``--only timing,crossings`` on flow-5 and grade-2 with
 the capture mode, and record-c1 to record-c4 ``--record --only timing`` on
 flow-5, eco-1, grade-2 and lp-1, all on the constraints and limits of
@@ -215,4 +216,6 @@ the bank's figures. release-lp3 is the bank's release bars on the files of
 commit 6e1afac: 30 checks pass and the mutant draw fails, 25 of 30 by the
 main bench alone, on the locked 'tool:' row. release-c1 and release-cg1
 are the release bars of release 1.0 and the grade on the same files, both
-SIGNOFF PASS with their planted faults (18 of 18 and 5 of 5).
+SIGNOFF PASS with their planted faults (18 of 18 and 5 of 5). ci-c2 is CI
+on a clean clone of commit 436c117 (documents only after 6e1afac), which
+passed in 16 minutes 36 s with the machine otherwise idle.
