@@ -16,6 +16,7 @@ include scripts/checks_layout.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include narrow/narrow.mk
 
 .PHONY: all test ci cases model unit bench function early targets equivalence \
         signoff own-checks views clean
@@ -83,7 +84,9 @@ targets: place
 # edge for edge, and its committed constraints are compared with their
 # generator. The low-power bank runs its lock and design checks, its flow
 # through global placement with the early sign-off, and the committed list
-# of its directed mutants against the list's generator. Layouts beyond
+# of its directed mutants against the list's generator. The narrow bank
+# (release 4.0) runs its flow through global placement with the early
+# sign-off. Layouts beyond
 # placement, sign-off and own checks of every configuration run in make
 # signoff only.
 # Left CI for make signoff, to keep CI near 20 minutes on an idle machine:
@@ -96,7 +99,7 @@ targets: place
 # bench still runs here (grade-bench).
 test ci: model unit bench eco-bench eco-mutants place targets equivalence \
 	grade-constraints-check grade-bench grade-edges-1ns grade-mutants \
-	lp-mutant-list-check lp-function lp-mutants lp-early
+	lp-mutant-list-check lp-function lp-mutants lp-early narrow-early
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -105,13 +108,15 @@ test ci: model unit bench eco-bench eco-mutants place targets equivalence \
 # it does not measure. Release 1.1 follows: the ECO on release 1.0's routed
 # database, its sign-off configuration, the own checks on the ECO layout and
 # the directed mutants of the change (eco-signoff). Release 2.0, the 1.1 GHz
-# grade, comes last (grade-signoff): its pin table against release 1.0's
+# grade, follows (grade-signoff): its pin table against release 1.0's
 # routed layout, its own layout, sign-off and own checks. Release 3.0, the
 # low-power bank, follows (lp-signoff): its own layout, sign-off, own checks
-# and the directed mutants of its clock gates. Every step runs,
-# and the target fails if any of them failed. The floorplan and placement DEF
-# files are made for the planted faults that read them, since finish writes
-# neither.
+# and the directed mutants of its clock gates. Release 4.0, the narrow bank,
+# comes last (narrow-signoff): its own layout, sign-off and own checks. Its
+# netlist and bench are release 3.0's, whose directed mutants have run by
+# then. Every step runs, and the target fails if any of them failed. The
+# floorplan and placement DEF files are made for the planted faults that
+# read them, since finish writes neither.
 signoff: floorplan place finish
 	status=0; \
 	$(SIGNOFF) -j $(JOBS) || status=1; \
@@ -120,6 +125,7 @@ signoff: floorplan place finish
 	$(MAKE) --no-print-directory grade-pins-check || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory narrow-signoff || status=1; \
 	exit $$status
 
 own-checks:

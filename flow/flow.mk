@@ -61,7 +61,7 @@ FLOW_INPUTS := $(FLOW_RESULTS)/flow_inputs.sha256
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts route finish timing slice_check
+.PHONY: synth floorplan place cts global-route route finish timing slice_check
 
 synth: $(SYNTH_NETLIST)
 
@@ -76,6 +76,10 @@ place: $(FLOW_INPUTS)
 cts: $(FLOW_INPUTS)
 	$(FLOW_MAKE) cts
 	$(FLOW_MAKE) 4_cts.odb.def
+
+# Global route alone, to judge a floorplan before detailed routing
+global-route: $(FLOW_INPUTS)
+	$(FLOW_MAKE) grt
 
 route: $(FLOW_INPUTS)
 	$(FLOW_MAKE) route
