@@ -24,6 +24,10 @@ CHAIN_SPREAD     = 4
 TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTS    = {"N", "FN"}
 
+# Narrow bank
+NARROW_HEIGHT    = 140.13
+NARROW_MAX_WIDTH = 190.5
+
 PIN_SIDES = [
     (r"smp_",        "W"),
     (r"ft_in\[",     "W"),
@@ -127,10 +131,26 @@ def read_def(path):
 # Checks
 # -----------------------------------------------------------------------------
 
-def check_outline(die, rows, components, sizes, routed):
+# The height is held to release 1.0's to the DEF unit, so that the
+# feedthrough wires between neighbouring banks stay straight.
+def check_narrow_die(width, height):
+    wrong = len(failures)
+    if abs(height - NARROW_HEIGHT) > 1e-6:
+        fail(f"die height {height:.3f} um, target {NARROW_HEIGHT} um")
+    if width > NARROW_MAX_WIDTH + 1e-6:
+        fail(f"die width {width:.3f} um, at most {NARROW_MAX_WIDTH} um")
+    if width <= height:
+        fail(f"die {width:.3f} x {height:.3f} um, long side must run east-west")
+    if len(failures) == wrong:
+        passed(f"die {width:.3f} x {height:.3f} um, {width * height:.0f} um2, long side east-west")
+
+
+def check_outline(die, rows, components, sizes, routed, outline):
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+    if outline == "narrow":
+        check_narrow_die(width, height)
+    elif abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         fail(f"die {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, target {ASPECT} long side east-west")
     else:
         passed(f"die {width:.1f} x {height:.1f} um, aspect {aspect:.3f}")
@@ -151,7 +171,11 @@ def check_outline(die, rows, components, sizes, routed):
             continue
         used += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * used / core_area
-    if routed:
+    if outline == "narrow":
+        stage = " after routing" if routed else ""
+        print(f"note  utilization {utilization:.1f}% of a {core_area:.0f} um2 core{stage}, "
+              f"no target for the narrow outline")
+    elif routed:
         print(f"note  utilization {utilization:.1f}% of a {core_area:.0f} um2 core after routing, "
               f"judged on the placed design only")
     elif abs(utilization - UTILIZATION) > UTIL_TOLERANCE:
@@ -354,11 +378,14 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--routed", action="store_true",
                         help="timing repair and hold buffers have grown the cells, so utilization is only reported")
+    parser.add_argument("--outline", choices=["requirements", "narrow"], default="requirements",
+                        help=f"narrow: die {NARROW_HEIGHT} um high and at most {NARROW_MAX_WIDTH} um wide, "
+                             "utilization only reported")
     args = parser.parse_args()
 
     sizes = read_lef_sizes()
     die, rows, components, pins, nets, supplies = read_def(args.def_path)
-    check_outline(die, rows, components, sizes, args.routed)
+    check_outline(die, rows, components, sizes, args.routed, args.outline)
     check_macros(components, sizes, die)
     check_pins(pins, die, supplies)
     check_layers(args.config)

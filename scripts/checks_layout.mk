@@ -64,19 +64,26 @@ layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(ROUTED_SPEF)
 	echo "layout checks PASS"
 
 # Floorplan and scan targets on the routed DEF. The chains are traced through
-# the DEF's nets, so their lengths do not rest on any log.
+# the DEF's nets, so their lengths do not rest on any log. The narrow bank
+# passes its own outline in ROUTED_TARGET_ARGS (--outline narrow). The
+# command is stripped, so that it stays exactly the released one when the
+# variable is empty.
+ROUTED_TARGET_ARGS ?=
+
 routed-targets: $(LAYOUT_FINAL).def
-	$(PYTHON) scripts/check_targets.py --routed --def $(LAYOUT_FINAL).def --config flow/config.mk
+	$(strip $(PYTHON) scripts/check_targets.py --routed --def $(LAYOUT_FINAL).def --config flow/config.mk \
+	  $(ROUTED_TARGET_ARGS))
 
 #-------------------------------------------------------------------------------
 # Hand-off views
 #-------------------------------------------------------------------------------
 # make views builds the views of release 1.0, then those of the ECO, the
-# 1.1 GHz grade (grade/grade.mk) and the low-power bank (lp/lp.mk), and
-# views-base, views-eco, views-grade or views-lp build one set each. Each
-# runs the recipe of view-set, which writes the views of VIEWS_LAYOUT into
-# VIEWS_DIR. The abstracts of the later releases are also held to release
-# 1.0's, so they need build/views first.
+# 1.1 GHz grade (grade/grade.mk), the low-power bank (lp/lp.mk) and the
+# narrow bank (narrow/narrow.mk), and views-base, views-eco, views-grade,
+# views-lp or views-narrow build one set each. Each runs the recipe of
+# view-set, which writes the views of VIEWS_LAYOUT into VIEWS_DIR. The
+# abstracts of releases 1.1 to 3.0 are also held to release 1.0's, so they
+# need build/views first. The narrow bank's abstract is its own.
 #
 # The kit has one set of extraction rules, which serves every corner, so one
 # SPEF goes with both timing views. It is the final extraction that sign-off
@@ -98,6 +105,7 @@ views:
 	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory views-grade || status=1; \
 	$(MAKE) --no-print-directory views-lp || status=1; \
+	$(MAKE) --no-print-directory views-narrow || status=1; \
 	exit $$status
 
 views-base:

@@ -122,7 +122,8 @@ def orient(x, y, orientation):
     return turns[orientation]
 
 
-def read_def(path):
+# Pins as written: shapes relative to the location, and the orientation
+def parse_def(path):
     scale   = None
     die     = None
     pins    = {}
@@ -148,6 +149,8 @@ def read_def(path):
                 continue
 
             if line.startswith(f"END {section}"):
+                if name is not None:
+                    raise LayoutError(f"{path}:{number}: pin {name} has no location")
                 section = None
                 continue
 
@@ -155,6 +158,8 @@ def read_def(path):
             if section == "PINS":
                 start = DEF_PIN.match(line)
                 if start:
+                    if name is not None:
+                        raise LayoutError(f"{path}:{number}: pin {name} has no location")
                     name   = start.group(1)
                     supply = start.group(2) in ("POWER", "GROUND")
                     shapes = []
@@ -168,14 +173,8 @@ def read_def(path):
                 place = require(DEF_PLACE.match(line), line, number, path)
                 if name is None or not shapes:
                     raise LayoutError(f"{path}:{number}: placement without a pin shape")
-                origin_x, origin_y = int(place.group(1)), int(place.group(2))
-                boxes = []
-                for layer_name, (x0, y0, x1, y1) in shapes:
-                    corners = [orient(x, y, place.group(3)) for x, y in ((x0, y0), (x1, y1))]
-                    xs = sorted(origin_x + x for x, _ in corners)
-                    ys = sorted(origin_y + y for _, y in corners)
-                    boxes.append((layer_name, (xs[0], ys[0], xs[1], ys[1])))
-                pins[name] = None if supply else boxes
+                location = (int(place.group(1)), int(place.group(2)))
+                pins[name] = None if supply else (shapes, location, place.group(3))
                 name = None
                 continue
 
@@ -210,12 +209,27 @@ def read_def(path):
         raise LayoutError(f"{path}: section {section} has no END")
     if len(pins) != counts.get("PINS"):
         raise LayoutError(f"{path}: {len(pins)} pins read, PINS gives {counts.get('PINS')}")
+    return scale, die, pins, straps
+
+
+def pin_boxes(shapes, location, orientation):
+    boxes = []
+    for layer_name, (x0, y0, x1, y1) in shapes:
+        corners = [orient(x, y, orientation) for x, y in ((x0, y0), (x1, y1))]
+        xs = sorted(location[0] + x for x, _ in corners)
+        ys = sorted(location[1] + y for _, y in corners)
+        boxes.append((layer_name, (xs[0], ys[0], xs[1], ys[1])))
+    return boxes
+
+
+def read_def(path):
+    scale, die, pins, straps = parse_def(path)
 
     def microns(box):
         return tuple((value - offset) / scale for value, offset in zip(box, die[:2] * 2))
 
-    signal_pins = {pin: [(layer_name, microns(box)) for layer_name, box in boxes]
-                   for pin, boxes in pins.items() if boxes is not None}
+    signal_pins = {pin: [(layer_name, microns(box)) for layer_name, box in pin_boxes(*placement)]
+                   for pin, placement in pins.items() if placement is not None}
     strap_boxes = [(net, microns(box)) for net, box in straps]
     size = ((die[2] - die[0]) / scale, (die[3] - die[1]) / scale)
     return size, signal_pins, strap_boxes
