@@ -6,6 +6,8 @@
 # and macros, derived in the specification (Section 10.1). Pins, macros and
 # the grid are placed against these figures, so they stay fixed when the
 # netlist changes.
+source [file join [file dirname [info script]] query.tcl]
+
 set ::env(DIE_AREA)  "0 0 224.208 140.130"
 set ::env(CORE_AREA) "2.160 2.160 222.048 137.970"
 
@@ -19,22 +21,7 @@ set dbu   [$block getDbUnitsPerMicron]
 #-------------------------------------------------------------------------------
 # Measured area
 #-------------------------------------------------------------------------------
-# Every DFFHQN becomes its SDFH twin after the floorplan, so it is counted at
-# the scan cell's size.
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [$master getName] -> size vt]} {
-        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+lassign [cell_and_macro_area $block] cell_area macro_area
 
 # Taps stand at both row ends and about every 25 um, one row in two.
 foreach library [$db getLibs] {

@@ -64,3 +64,25 @@ proc clock_port {inst} {
     }
     return ""
 }
+
+# Cell and macro area in um2. Every DFFHQN becomes its SDFH twin after the
+# floorplan, so it is counted at the scan cell's size.
+proc cell_and_macro_area {block} {
+    set db  [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area  0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [$master getName] -> size vt]} {
+            set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    list $cell_area $macro_area
+}

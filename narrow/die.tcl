@@ -1,6 +1,7 @@
 #===============================================================================
 # die.tcl  Outline of the narrow bank
 #===============================================================================
+source [file join [file dirname [info script]] .. flow query.tcl]
 
 # Release 1.0's height and margins, and the width that the row of sixteen
 # banks allows, cut down to whole placement sites.
@@ -27,28 +28,12 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc master_area {master} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
-}
-
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [$master getName] -> size vt]} {
-        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
-    }
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [master_area $master]}]
-    } else {
-        set cell_area [expr {$cell_area + [master_area $master]}]
-    }
-}
+lassign [cell_and_macro_area $block] cell_area macro_area
 
 set core_height [expr {$die_height - 2 * $margin}]
 set rows        [expr {round($core_height / 0.270)}]
-set tap_area    [expr {$rows * (2 + $core_width / 25.0 / 2) * [master_area [$db findMaster $::env(TAP_CELL_NAME)]]}]
+set tap         [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area    [expr {$rows * (2 + $core_width / 25.0 / 2) * [$tap getWidth] * [$tap getHeight] / $dbu / $dbu}]
 set utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
 
 utl::report [format "Die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um" \
