@@ -58,7 +58,7 @@ narrow-gates: narrow-global-route
 NARROW_CHECK_VARS = $(NARROW_VARS) SIM_DESIGN=$(LP_SRC)/design.json SIM_NETLIST=$(NARROW_FINAL).v \
 	SCAN_STITCH_LOG=$(NARROW_DIR)/flow/logs/asap7/fluke_corr/narrow/3_3_place_gp.log \
 	CHECKS_SIM_DIR=build/checks_sim_narrow CHECKS_DIR=build/checks_layout_narrow CHECK_VIEWS=narrow \
-	ROUTED_TARGET_ARGS="--outline narrow"
+	ROUTED_TARGET_ARGS="--outline narrow" UTILIZATION_ARGS=--report-only
 
 NARROW_VIEW_VARS = VIEWS_DIR=build/views_narrow VIEWS_LAYOUT=$(NARROW_FINAL) \
 	VIEWS_SPEF=$(NARROW_DIR)/flow/timing/final.spef VIEWS_REFERENCE=

@@ -9,6 +9,7 @@ CHECKS_DIR     ?= build/checks_layout
 LAYOUT_THREADS ?= 2
 LAYOUT_FINAL   ?= $(FLOW_RESULTS)/6_final
 ROUTED_SPEF    ?= $(LAYOUT_FINAL).spef
+UTILIZATION_ARGS ?=
 FLOORPLAN_DEF  ?= $(FLOW_RESULTS)/2_floorplan.odb.def
 
 LAYOUT_RUN = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
@@ -36,13 +37,15 @@ $(FLOORPLAN_DEF): $(FLOW_RESULTS)/2_floorplan.odb
 # Layout checks
 #-------------------------------------------------------------------------------
 # Every check runs, and the target fails at the end if any of them failed.
+# The narrow bank has no utilization target and passes --report-only in
+# UTILIZATION_ARGS.
 # Latency and skew are measured in the functional mode, since the shift mode
 # holds the clock gates open by case analysis. Slew is read at every corner
 # of every mode.
 layout-checks: $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(ROUTED_SPEF)
 	mkdir -p $(CHECKS_DIR)
 	@failed=""; \
-	$(PYTHON) $(LAYOUT_SCRIPTS)/utilization.py $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def \
+	$(PYTHON) $(LAYOUT_SCRIPTS)/utilization.py $(FLOORPLAN_DEF) $(LAYOUT_FINAL).def $(UTILIZATION_ARGS) \
 	  > $(CHECKS_DIR)/utilization.log 2>&1 || failed="$$failed utilization"; \
 	cat $(CHECKS_DIR)/utilization.log; \
 	$(call layout_step,$(CHECKS_DIR)/slvt_share,LAYOUT_DEF=$(LAYOUT_FINAL).def,slvt_share.tcl); \

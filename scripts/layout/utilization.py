@@ -86,6 +86,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("floorplan", help="DEF of the floorplan")
     parser.add_argument("routed", nargs="?", help="DEF of the routed design")
+    parser.add_argument("--report-only", action="store_true",
+                        help="report the utilization without the requirements' target (narrow outline)")
     args = parser.parse_args()
 
     masters, site_height = read_masters()
@@ -103,7 +105,9 @@ def main():
     # buffers, and must be measured on the same core.
     failures = []
     core, _, _, percent = results["floorplan"]
-    if abs(percent - TARGET_PCT) > TOLERANCE_PCT:
+    if args.report_only:
+        print(f"note  floorplan utilization {percent:.1f}%, no target for this outline")
+    elif abs(percent - TARGET_PCT) > TOLERANCE_PCT:
         failures.append(f"floorplan utilization {percent:.1f}%, target {TARGET_PCT} +- {TOLERANCE_PCT}%")
     if "routed" in results:
         routed_core, _, _, routed_percent = results["routed"]
