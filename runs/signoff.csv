@@ -57,3 +57,19 @@ fluke_corr_lp,setup_slack_ns,0.019288
 fluke_corr_lp,synth_cells,32599
 fluke_corr_lp,timed_endpoints,44031
 fluke_corr_lp,wire_length_um,493685
+fluke_corr_narrow,bench_period_cycles,5683
+fluke_corr_narrow,bench_steady_from_ns,58469.5
+fluke_corr_narrow,bench_steady_to_ns,103934
+fluke_corr_narrow,cell_area_um2,6037.51
+fluke_corr_narrow,core_area_um2,25279.4
+fluke_corr_narrow,die_area_um2,26688.9
+fluke_corr_narrow,excepted_endpoints,1396
+fluke_corr_narrow,exceptions,28
+fluke_corr_narrow,hold_slack_ns,0.011981
+fluke_corr_narrow,max_delays_ns,1
+fluke_corr_narrow,period_ns,1
+fluke_corr_narrow,power_mw,60.3702
+fluke_corr_narrow,setup_slack_ns,0.009277
+fluke_corr_narrow,synth_cells,32599
+fluke_corr_narrow,timed_endpoints,44031
+fluke_corr_narrow,wire_length_um,464058
