@@ -95,4 +95,4 @@ narrow-pictures:
 	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $(NARROW_FINAL).def $(PICTURE_DIR)/layout_narrow.png \
 	  --lef $(PICTURE_LEFS)
 	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan_map.py $(NARROW_FINAL).def $(PICTURE_DIR)/congestion_narrow.png \
-	  --lef $(PICTURE_LEFS) --congestion $(NARROW_REPORTS)/congestion_post_repair_timing.rpt
+	  --lef $(PICTURE_LEFS) --congestion $(NARROW_REPORTS)/congestion_post_recover_power.rpt
