@@ -385,3 +385,42 @@ P3   The integration notes said      Minor     Capture is timed in every     Int
      that capture at speed is not              configuration, and the        7.
      timed.                                    sentence is gone.
 ===  ==============================  ========  ============================  ============================
+
+
+6 Findings of the Narrow Bank
+=============================
+
+The following table gives the findings of the change review of the narrow
+bank (FLUKE-CORR Architecture Plan, change review "narrow bank (release
+4.0)", N1 to N5), with the fix and the test or run that covers each. The
+runs are those of ``runs/narrow_4_0.rst``.
+
+===  ==============================  ========  ============================  ============================
+ID   Failing case                    Severity  Fix                           Covered by
+===  ==============================  ========  ============================  ============================
+N1   Abutted banks could reach no    Serious   The chip's row keeps a        Integration notes, Section
+     sample pin of banks 2 to 16,              channel between banks for     14; ``make
+     since the LEF obstructs the               the feedthrough wires and     narrow-edge-pins`` and its
+     whole outline.                            the sample stream; only the   planted fault of a moved
+                                               width is saved.               east pin (signoff-n2).
+N2   The released target check       Serious   The narrow outline replaces   Target check with
+     (1.6 to 1, 53%) fails every               the requirements' rectangle   ``--outline narrow`` and
+     layout that meets the locked              for this configuration        utilization reported in
+     area.                                     alone; specification Section  ``make narrow-checks``
+                                               16.1, release notes and       (checks-n16); the released
+                                               README state it.              configurations' checks in
+                                                                             signoff-16.
+N3   Placing the north and south     Serious   ``narrow/pins.tcl`` moves     [frozen] ports and pin
+     pins by connectivity would                release 1.0's pins by group   order (signoff-n2) and its
+     permute release 1.0's order.              and checks every edge's       planted fault of two
+                                               order before global           swapped pins; the order
+                                               placement.                    check in every layout run.
+N4   No layout meets a gate of no    Serious   Detailed routing starts with  ``make narrow-gates`` and
+     global-route overflow.                    placed setup within 50 ps     the attempts of the record
+                                               and at most 9 tracks, each    (n14: -29.9 ps, 4 tracks
+                                               at a macro pin edge; the      at pin edges); routing and
+                                               sample channel keeps 12 um.   DRC clean in signoff-n2.
+N5   A missed width would fail the   Minor     The plan states the case.     Not needed: the width is
+     release bars on a goal that                                             190.458 um and the die
+     cannot be a 'tool:' row.                                                26,689 um2 (signoff-n2).
+===  ==============================  ========  ============================  ============================

@@ -467,7 +467,9 @@ set of rules for every corner, so one SPEF serves both timing views.
 release 1.0 into ``build/views/`` and those of release 1.1 (Section 9) into
 ``build/views_eco/``. The release 1.1 LEF must also have the outline and
 every pin, with its direction, use, layer and shapes, of the release 1.0
-LEF.
+LEF. The views of the narrow bank (Section 14) are built into
+``build/views_narrow/`` and held to their own DEF alone, since their
+outline and pins are not release 1.0's.
 
 8.1 Bit-Slice Check
 -------------------
@@ -871,3 +873,306 @@ Configuration            Mode     Setup SS    Hold SS     Setup TT    Hold TT   
 
 The grade's capture file runs ``clk`` at 0.909 ns, as its functional file
 does, and its views carry it in ``build/views_grade/sdc/capture.sdc``.
+
+
+14 Release 4.0: Narrow Bank
+===========================
+
+Release 4.0 is the narrow bank, configuration ``fluke_corr_narrow``. It is
+the low-power bank of release 3.0 in an outline of release 1.0's height and
+33.75 um narrower, so that the chip's row of sixteen banks is shorter
+(FLUKE-CORR Correlator Bank Specification, Section 16). Its ports, pin order,
+clocks, reset lengths, register map, test modes and power goal are release
+3.0's, so the rules of Sections 2.1, 3, 5, 7.1 and 7.2 apply with the
+figures of this section. The outline, the pin positions along the north,
+south and east edges, the supply straps, the views and the scan chains are
+new. The figures below are measured on the routed layout of run n15, which
+was signed off as run signoff-n2.
+
+14.1 Block and Keep-outs
+------------------------
+
+The block is given in the following table. The outline replaces the
+rectangle of 1.6 to 1 at 53% utilization of Section 1 for this
+configuration alone, at the chip's request (Specification, Section 16.1).
+Releases 1.0 to 3.1 keep their outline.
+
+================  ========================================================
+Item              Value
+================  ========================================================
+Shape             Rectangle of about 1.36 to 1, long side east to west
+Die               190.458 x 140.130 um (26,689 um2)
+Core              186.138 x 135.810 um, 2.16 um inside the die on every
+                  side
+Utilization       63.1% of the core at the floorplan and 66.2% after
+                  routing, by cells, taps and macros
+Macros            Nine, all inside the core, in R0 or MY. Eight stand in
+                  the south row, with the two working-store halves stacked
+                  at its east end, and the code store stands at the north
+                  edge.
+Routing layers    Signals on M1 to M7, power on M8 and M9
+================  ========================================================
+
+Utilization is measured as in Section 1, on the floorplan and routed DEF of
+run n15. The floorplan script's own estimate, made before the taps are
+placed, is 62.8% (Specification, Section 16.1).
+
+The keep-outs are those of Section 1.2. The LEF obstructs M1 to M9 over the
+whole outline, the 2.16 um margin holds only the pins and the wires that
+leave them, and the chip reaches every pin from outside the outline on the
+pin's own layer.
+
+14.2 Pins
+---------
+
+The signal pins lie on the edges as the following table gives, with
+positions as in Section 1.1. The table is the output of
+``scripts/pin_table.py`` on the routed DEF of run n15, and the script gives
+the same table from the LEF abstract in ``build/views_narrow/``.
+
+=====  ==================  =====  ====  ==================
+Edge   Port                Layer  Pins  Position (um)
+=====  ==================  =====  ====  ==================
+West   ``ft_in``           M6     257   6.288 to 82.000
+West   ``smp_tdata``       M4     96    88.236 to 97.356
+West   ``smp_tlast``       M4     1     123.756
+West   ``smp_tvalid``      M4     1     125.676
+West   ``smp_tid``         M4     1     125.772
+West   ``smp_tready``      M4     1     131.340
+East   ``ft_out``          M6     257   6.288 to 82.000
+North  ``rst_n``           M5     1     3.804
+North  ``ring_clk``        M5     1     4.668
+North  ``ring_rst_n``      M5     1     4.764
+North  ``ring_out_valid``  M5     1     4.860
+North  ``ring_out_data``   M5     8     4.956 to 5.628
+North  ``ring_in_valid``   M5     1     5.724
+North  ``ring_in_data``    M5     8     5.820 to 6.492
+North  ``clk``             M5     1     95.244
+North  ``det_tdata``       M5     128   122.748 to 147.324
+North  ``det_tvalid``      M5     1     128.604
+North  ``det_tready``      M5     1     132.348
+South  ``scan_in``         M5     20    0.780 to 189.660
+South  ``test_mode``       M5     1     30.828
+South  ``scan_en``         M5     1     76.764
+South  ``scan_out``        M5     20    80.700 to 89.148
+=====  ==================  =====  ====  ==================
+
+14.3 Pin Moves from Release 1.0
+-------------------------------
+
+Every pin keeps its edge, layer and shape, and the pins along each edge
+stand in release 1.0's order. The west pins are release 1.0's. The east pins
+keep their heights and move 33.750 um west with the east edge, so that
+``ft_out[i]`` still lies at the height of ``ft_in[i]``. The north and south
+pins are moved by groups, each by one offset on the M5 track grid, which
+keeps the pitch within a group. The positions along each edge against those
+of Section 1.1, and the offsets that the layout log of run n15 reports, are
+given in the following table.
+
+=====  =======================================  ====  ==================  ==================  ===========
+Edge   Group                                    Pins  Release 1.0 (um)    Narrow bank (um)    Offset in x
+                                                                                              (um)
+=====  =======================================  ====  ==================  ==================  ===========
+West   Every pin                                357   6.288 to 131.340    6.288 to 131.340    0
+East   ``ft_out``                               257   6.288 to 82.000     6.288 to 82.000     -33.750
+North  ``rst_n`` and the ring pins              21    43.596 to 46.284    3.804 to 6.492      -39.792
+North  ``clk``                                  1     113.772             95.244              -18.528
+North  ``det_tdata``, ``det_tvalid``,           130   156.492 to 181.068  122.748 to 147.324  -33.744
+       ``det_tready``
+South  ``scan_in[0]`` to ``[5]`` and            16    0.780 to 2.220      0.780 to 2.220      0
+       ``[10]`` to ``[19]``
+South  ``test_mode``                            1     44.460              30.828              -13.632
+South  ``scan_en``                              1     111.084             76.764              -34.320
+South  ``scan_out``                             20    116.460 to 124.908  80.700 to 89.148    -35.760
+South  ``scan_in[6]`` to ``[9]``                4     223.116 to 223.404  189.372 to 189.660  -33.744
+=====  =======================================  ====  ==================  ==================  ===========
+
+The ring pins and ``rst_n`` now stand over the control block west of the
+code store, ``clk`` near the middle of the north edge, ``test_mode`` over
+the sample channel, and ``scan_en`` and the chain ends over the first lane
+channel. The detection pins and the four east scan inputs follow the east
+edge to the nearest M5 track, 6 nm short of the width change. The layout
+flow checks the order along every edge against release 1.0's before global
+placement, and sign-off holds the ports and the pin order to release 1.0's
+routed layout.
+
+The sample pins share the west edge with ``ft_in`` and the LEF obstructs
+the whole outline, so neighboring banks still cannot abut. The chip keeps
+the channel between banks, which carries the straight M6 feedthrough wires
+and the sample stream as before. The row of sixteen banks therefore saves
+the change in width alone, 16 x 33.75 um = 540 um.
+
+14.4 Power
+----------
+
+The supply pins are the block's M9 straps, as in Section 6. The grid keeps
+its layers, widths and pitch, so the narrower die has nine straps of each
+rail, against ten of VDD and eleven of VSS in release 1.0. The straps lie as
+the following table gives, from ``scripts/pin_table.py`` on the routed DEF
+of run n15. The LEF has the same nine M9 shapes on each of VDD and VSS.
+
+===  ======  ==========  ==========  =================  ================
+Net  Straps  Width (um)  Pitch (um)  Centers in x (um)  Extent in y (um)
+===  ======  ==========  ==========  =================  ================
+VDD  9       1.60        21.60       6.76 to 179.56     2.151 to 137.979
+VSS  9       1.60        21.60       4.16 to 176.96     2.151 to 137.979
+===  ======  ==========  ==========  =================  ================
+
+The power of steady operation at 1.0 GHz and the typical corner is given by
+group in the following table, for layout n15 from run signoff-n2 and for
+release 3.0's layout lp-1 from run signoff-lp2 (Section 12.1). The steady
+window and the assumed SRAM power are those of Sections 12.1 and 6, and
+every figure is an estimate for the reasons given there.
+
+==============================  ===========  ===========
+Group                           lp-1 (mW)    n15 (mW)
+==============================  ===========  ===========
+SRAM views                      11.84        12.10
+Assumed SRAM power              26.00        26.00
+Clock tree                      2.70         2.59
+Other sequential cells          8.64         8.66
+Combinational cells             11.34        11.01
+Total                           60.53        60.37
+==============================  ===========  ===========
+
+By kind, the cells and the SRAM views of the narrow bank take 21.98 mW of
+internal, 11.16 mW of switching and 1.23 mW of leakage power. Sixteen
+narrow banks take about 966 mW in steady operation. Over the whole workload
+run the narrow bank takes 48.72 mW (run whole-n1), against 48.94 mW for
+lp-1 (run record-p5).
+
+The static IR drop of each rail at the steady power, measured from the M9
+pins at the typical corner in run signoff-n2, is given in the following
+table. It is an estimate, since it rests on the macro powers above.
+
+====  ===============  ==============  =======================================
+Rail  Worst drop (mV)  Worst drop (%)  Place (um)
+====  ===============  ==============  =======================================
+VDD   6.62             0.95            Upper working-store half, at 177.1, 55.8
+VSS   6.09             0.87            Lower working-store half, at 177.1, 18.7
+====  ===============  ==============  =======================================
+
+Both rails stay within the 3% of Section 6 with nine straps. Release 3.0's
+layout lp-1, with release 1.0's straps, drops 1.07% on VDD and 1.00% on VSS
+(Section 12.1).
+
+14.5 Clocks, Timing and Views
+-----------------------------
+
+Every view of the narrow bank is built into ``build/views_narrow/`` by
+``make views-narrow``, or as part of ``make views``. It holds the files of
+the table of Section 8: the GDS, the LEF, the Liberty views at SS and FF,
+the routed netlist, the SPEF, the constraints of modes ``func``, ``shift``
+and ``capture`` in ``sdc/``, and the slice script with its map in
+``slices/``. The views of run n15 pass the checks of Section 8. Their LEF
+is not compared with release 1.0's, whose outline and pins it does not
+share.
+
+The clock arrival at the bank's registers, counted and measured as in
+Section 2.2, is given in the following table. The Liberty range is that of
+the views of run n15, the register range and skew come from the block's own
+clock check on layout n15, and the mean arrival is the one that sign-off
+reports in run signoff-n2.
+
+============  ======  ==============  ==============  =========  ==================
+Clock pin     Corner  Liberty (ps)    Registers (ps)  Skew (ps)  Sign-off mean (ps)
+============  ======  ==============  ==============  =========  ==================
+``clk``       SS      246.1 to 309.4  285.5 to 316.5  30.9       273.9
+``clk``       FF      128.1 to 168.2  146.1 to 178.3  32.2       146.2
+``ring_clk``  SS      122.3 to 131.9  152.1 to 157.1  5.0        144.1
+``ring_clk``  FF      69.0 to 76.7    83.3 to 88.8    5.5        81.2
+============  ======  ==============  ==============  =========  ==================
+
+The SRAM clock pins are reached at 330.6 to 338.8 ps at SS, after each
+memory clock gate and its buffer, within the 400 ps insertion limit. The
+worst clock-path slew of the own check is 77.1 ps at SS in every mode
+(limit 80 ps), and sign-off gives 41.3 ps at the register clock pins at TT.
+
+The setup and hold slack that sign-off gives in each mode is given in the
+following table, in ps, from run signoff-n2.
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode     Setup SS    Hold SS     Setup TT    Hold TT     Setup FF    Hold FF
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+func     +9.3        +28.6       +90.8       +19.7       +107.5      +12.0
+shift    +9.3        +28.6       +135.5      +19.7       +206.9      +12.0
+capture  +21.7       +28.6       +90.8       +19.7       +107.5      +12.0
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup path at SS in ``func`` and ``shift`` is the 1 ns bound from
+``rst_n`` to ``det_tvalid``. That path does not exist in ``capture``, where
+the worst is a register path of the engine at +21.7 ps, as in ``func``.
+
+The port timing of the views of run n15 is given by interface in the
+following tables, which ``scripts/layout/port_timing.py
+build/views_narrow`` prints, counted as in Section 2.3. The input
+constraints are the following.
+
+==============================  ========  ========  ========  ========  ========
+Ports                           Clock     Setup SS  Hold SS   Setup FF  Hold FF
+==============================  ========  ========  ========  ========  ========
+``smp_tdata``                   clk       -24.6 ps  188.3 ps  -35.3 ps  104.3 ps
+``smp_tvalid``, ``smp_tlast``,  clk       157.6 ps  140.1 ps  92.0 ps   78.2 ps
+``smp_tid``
+``det_tready``                  clk       11.8 ps   163.7 ps  22.4 ps   84.1 ps
+``ft_in``                       clk       -26.0 ps  158.5 ps  -36.1 ps  95.3 ps
+``ring_in_data``,               ring_clk  579.1 ps  -18.9 ps  262.6 ps  2.4 ps
+``ring_in_valid``
+``scan_in[18:0]``               clk       42.5 ps   141.1 ps  11.6 ps   80.7 ps
+``scan_in[19]``                 ring_clk  15.1 ps   29.2 ps   -7.1 ps   29.6 ps
+==============================  ========  ========  ========  ========  ========
+
+The clock-to-output delays at 5 fF are the following.
+
+=============================  ========  ==========  ==========  ===========
+Ports                          Clock     Longest SS  Longest FF  Shortest FF
+=============================  ========  ==========  ==========  ===========
+``smp_tready``                 clk       518.1 ps    274.7 ps    270.7 ps
+``det_tdata``, ``det_tvalid``  clk       489.6 ps    247.9 ps    208.6 ps
+``ft_out``                     clk       505.9 ps    253.2 ps    217.4 ps
+``ring_out_data``,             ring_clk  431.5 ps    208.1 ps    167.9 ps
+``ring_out_valid``
+``scan_out[18:0]``             clk       607.6 ps    307.9 ps    212.5 ps
+``scan_out[19]``               ring_clk  409.2 ps    205.1 ps    203.5 ps
+=============================  ========  ==========  ==========  ===========
+
+The combinational arcs are the following.
+
+===========  ==============================  ==========  ==========
+From         To                              Longest SS  Longest FF
+===========  ==============================  ==========  ==========
+``smp_tid``  ``smp_tready``                  95.0 ps     55.1 ps
+``rst_n``    ``smp_tready``, ``det_tvalid``  143.2 ps    77.3 ps
+===========  ==============================  ==========  ==========
+
+The feedthrough from one bank to the next at 1.0 ns keeps the following
+allowance (Section 4).
+
+=====  ======  ====================  =====================  =========
+Check  Corner  ``ft_out`` of bank k  ``ft_in`` of bank k+1  Allowance
+=====  ======  ====================  =====================  =========
+Setup  SS      505.9 ps, longest     -26.0 ps setup         490.1 ps
+Hold   FF      217.4 ps, shortest    95.3 ps hold           114.1 ps
+=====  ======  ====================  =====================  =========
+
+The ring and scan paths between banks run at 10 ns, as in Sections 5 and
+7, with allowances of at least 123.8 ps of hold and 8,959 ps of setup.
+
+The chip times each test mode as Section 7.2 gives, with the Liberty views
+and SPEF of ``build/views_narrow/``, written in mode ``func``, and with its
+own constraints for that mode. The bank's own files are
+``constraints/capture.sdc`` and ``constraints/shift.sdc``, handed over in
+``sdc/`` of the views.
+
+14.6 Scan
+---------
+
+Pattern generation must take the chains of release 4.0 from its own
+scan-inserted netlist. Chains 0 to 18 hold 338 or 339 registers and chain 19
+holds 82, and chains 6, 12 and 18 are inverted, as in release 3.0. The
+stitch follows the narrow floorplan, so the first and last registers of
+every chain differ from release 3.0's. The chains are listed in the
+following table, which ``make scan-table`` generates from the routed netlist
+of layout n15.
+
+.. include:: scan_chains_4_0.rst

@@ -275,3 +275,46 @@ capture setup slack at SS is +19.7 ps.
 
 The chip's procedure and the pins that pattern generation must hold are in
 the FLUKE-CORR Integration Notes, Section 7.
+
+
+7 Release 4.0: Narrow Bank
+==========================
+
+Release 4.0 is a new configuration, ``fluke_corr_narrow``: the low-power
+bank of release 3.0 in an outline of release 1.0's height and at most
+190.5 um wide, so that the chip's row of sixteen banks is about 0.5 mm
+shorter (FLUKE-CORR Correlator Bank Specification, Section 16). Its
+netlist, bench, clocks and power window are release 3.0's. This outline
+replaces the requirements' rectangle of 1.6 to 1 at 53% utilization for
+this configuration alone, at the chip's request; releases 1.0 to 3.1 keep
+it and are rebuilt byte for byte. The release commit and the runs of its
+figures are named in the README.
+
+Its items are given in the following table.
+
+=========================  =========================================================
+Item                       Source
+=========================  =========================================================
+Locked limits              ``signoff/fluke_corr_narrow.limits.toml``: release
+                           3.0's limits with the die area at most 26,700 um2
+Flow variant               ``narrow/``: die, floorplan, pin plan and placement
+                           hooks, with release 3.0's clock-tree hooks, in
+                           ``build/narrow``
+Sign-off configuration     ``signoff/fluke_corr_narrow.toml``, with the checks
+                           shared with release 3.0 in
+                           ``signoff/fluke_corr_lp_design.toml``
+Own checks                 ``make narrow-checks``: release 3.0's own checks with
+                           the narrow outline target, and the west and east pins
+                           against release 1.0 (``make narrow-edge-pins``)
+Views                      ``build/views_narrow`` (``make views-narrow``)
+Integration notes          FLUKE-CORR Integration Notes, Section 14, and the scan
+                           chain table ``doc/scan_chains_4_0.rst``
+Run record                 ``runs/narrow_4_0.rst``
+=========================  =========================================================
+
+The die is 190.458 x 140.130 um (26,689 um2), 33.75 um narrower than
+release 1.0's. The abstract is new: west pins keep release 1.0's places,
+east pins move with the east edge at the same heights, and the north and
+south pins keep their edges and release 1.0's order at new positions, so
+the chip must take the new LEF and pin table. Neighbouring banks still do
+not abut.

@@ -904,3 +904,120 @@ its ends as ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, and power
 is measured over it. Power over the steady window, with the stated 26 mW of
 the SRAMs of Section 11, must stay within 67 mW. Static IR drop keeps the
 limit of Section 11.
+
+
+16 Release 4.0: Narrow Bank
+===========================
+
+This section is revision 4.0 of the specification. It states the narrow
+bank, configuration ``fluke_corr_narrow``: the low-power bank of Section 15
+in an outline of release 1.0's height and at most 190.5 um wide, so that the
+chip's row of sixteen banks is about 0.5 mm shorter. Function, ports, pin
+order, clocks, power and every limit of Section 15 apply unchanged. Only the
+floorplan of Section 10 and the power grid's strap count of Section 11
+differ, and releases 1.0 to 3.1 keep theirs.
+
+16.1 Outline
+------------
+
+The narrow bank's outline replaces the rectangle of 1.6 to 1 at 53%
+utilization of Section 10.1 for this configuration alone, at the chip's
+request. Releases 1.0 to 3.1 keep that outline and their checks of it. The
+die keeps release 1.0's height of 140.13 um and its 2.16 um core margins, and
+its width is the largest whole number of placement sites within 190.5 um.
+The locked limits hold its area to at most 26,700 um2. The long side still
+runs east to west, at about 1.36 to 1.
+
+=========================================  ==================  ==================
+Item                                       Release 1.0         Narrow bank
+=========================================  ==================  ==================
+Die (um)                                   224.208 x 140.130   190.458 x 140.130
+Die area (um2)                             31,418              26,689
+Core (um)                                  219.888 x 135.810   186.138 x 135.810
+Cells, taps and macros at the floorplan    53.2%               62.8%
+Macros in the south row (um of the row)    117.0 of 219.9      108.7 of 186.1
+=========================================  ==================  ==================
+
+Utilization is counted as in Section 10.1, with every flip-flop at its scan
+twin's size, and the floorplan stops above 66%. Release 3.0's layout
+(lp-1) needs about 5,400 um2 of cells and taps when placed and 6,200 um2
+when routed, so the rows left beside the macros and their halos (about
+11,800 um2) run at about half density after routing, against about 37% in
+lp-1.
+
+16.2 South Row
+--------------
+
+Each channel of the south row is sized from the cell area that its region
+held in lp-1's placed layout, as measured by ``make narrow-regions``. The
+two working-store halves stand in one column at the east end of the row,
+one on the other with a halo pair between them, which frees 12 um of the
+row. The row is given in the following table, west to east. A gap holds
+only the two 2 um halos of the macros beside it.
+
+=====================================  ==========  ===============================================
+Item                                   Width (um)  Reason
+=====================================  ==========  ===============================================
+West edge channel                      6           feedthrough stage 1 in a 4 um column, with its
+                                                   port and hold buffers
+Sample store, MY (pins east)           16.72
+Sample channel                         12          pins of the sample and spectrum stores, width
+                                                   of release 3.0, which held its only overflow
+Spectrum store, R0 (pins west)         16.72
+Gap                                    4           backs of two stores
+Accumulator 0, MY                      16.72
+Lane channel 0 and 1                   19.23       the rest of the row, shared with lanes 2 and 3
+Accumulator 1, R0                      16.72
+Gap                                    4           backs of two stores
+Accumulator 2, MY                      16.72
+Lane channel 2 and 3                   19.23
+Accumulator 3, R0                      16.72
+Working-store channel                  6           pins of both working-store halves
+Working store, two halves, R0          8.36        stacked, 33.6 um each with 4 um between
+East edge channel                      7           feedthrough stage 2 in a 4 um column, 1 um clear
+                                                   of the working store's halo
+=====================================  ==========  ===============================================
+
+The channel between the sample and spectrum stores must not be narrower than
+12 um. Two stores back to back keep the full 4 um.
+
+16.3 North Band
+---------------
+
+The code store stands flush with the north edge 8 um from the west core
+edge, pins east toward the multipliers, so that the band east of it is
+about 145 um wide, against 140 um in release 3.0. The control block (capture, ring
+node and registers) fills the strip west of the code store and the top of
+the sample channel. The bit slices of Section 10.4 are found from the macros'
+places as before.
+
+16.4 Pins
+---------
+
+Every pin keeps its edge and release 1.0's order along that edge, and the
+ports are release 1.0's. The west pins keep release 1.0's layers, shapes and
+positions, and the east pins keep their layers, shapes and heights and move
+with the east edge, 33.75 um to the west, so that the feedthrough wires and
+the sample routes between banks stay straight. The north and south pins are
+moved from release 1.0's routed layout by groups, each by one offset on the
+M5 track grid, which keeps each pin's rank on its edge and the pitch within
+its group:
+
+- the ring pins and ``rst_n`` over the control block, west of the code store;
+- ``clk`` at the middle of the north edge;
+- the detection pins with the east edge;
+- sixteen scan inputs at the west corner, and ``scan_in[6]`` to
+  ``scan_in[9]`` with the east edge;
+- ``test_mode`` in the sample channel, and ``scan_en`` and the chain ends in
+  the first lane channel.
+
+The order along each edge is checked against release 1.0's before global
+placement, and the [frozen] table of sign-off holds ports and pin order to
+release 1.0's routed layout.
+
+16.5 Power Grid
+---------------
+
+The grid keeps the layers, widths and pitches of Section 11, so the narrower
+die has nine M9 strap pairs instead of ten. Static IR drop keeps the limit of
+3% on each rail with the macro powers of Section 11.
