@@ -73,6 +73,27 @@ release-lp3  6e1afac   release, FAIL    +19.3     0         +11.2      9        
 release-c1   6e1afac   release, PASS    +22.2     0         +11.4      5         0 (drc)    40,953  5,936
 release-cg1  6e1afac   release, PASS    +3.6      0         +12.5      44        0 (drc)    41,615  6,045
 ci-c2        436c117   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
+n2*          99bea22*  global route     +2.1      n/a       n/a        306       n/a        n/a     n/a
+n3*          99bea22*  global route     -37.7     n/a       n/a        21        n/a        n/a     n/a
+n4*          99bea22*  global route     -19.7     n/a       n/a        5         n/a        n/a     n/a
+signoff-n1   99bea22*  sign-off, FAIL   +24.3     0         +12.5      5         0 (drc)    42,267  6,031
+n5*          99bea22*  global route     -13.3     n/a       n/a        6         n/a        n/a     n/a
+n6*          99bea22*  global route     -43.8     n/a       n/a        11        n/a        n/a     n/a
+n7*          99bea22*  global route     +26.0     n/a       n/a        5         n/a        n/a     n/a
+n8*          99bea22*  global route     +24.9     n/a       n/a        5         n/a        n/a     n/a
+n9*          99bea22*  global route     +11.7     n/a       n/a        19        n/a        n/a     n/a
+n10*         99bea22*  global route     +12.9     n/a       n/a        6         n/a        n/a     n/a
+n11*         99bea22*  global route     +19.2     n/a       n/a        7         n/a        n/a     n/a
+n12*         99bea22*  global route     -65.6     n/a       n/a        5         n/a        n/a     n/a
+tA*          99bea22*  global route     -28.2     n/a       n/a        54        n/a        n/a     n/a
+n14*         99bea22*  global route     -29.9     n/a       n/a        4         n/a        n/a     n/a
+n15          99bea22*  GDS (flow)       +1.1      0         +10.1      4         0          42,081  n/a
+signoff-n2   a0a9238   sign-off, PASS   +9.3      0         +12.0      4         0 (drc)    42,081  6,038
+n16          7f569c8   GDS (flow)       +1.1      0         +10.1      4         0          42,081  n/a
+checks-n16   7f569c8   own checks       n/a       n/a       n/a        n/a       n/a        n/a     n/a
+whole-n1     81b0669*  power, record    n/a       n/a       n/a        4         n/a        42,081  n/a
+release-n1   81b0669   release, FAIL    +9.3      0         +12.0      4         0 (drc)    42,081  6,038
+ci-n1        81b0669   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -219,3 +240,23 @@ are the release bars of release 1.0 and the grade on the same files, both
 SIGNOFF PASS with their planted faults (18 of 18 and 5 of 5). ci-c2 is CI
 on a clean clone of commit 436c117 (documents only after 6e1afac), which
 passed in 16 minutes 36 s with the machine otherwise idle.
+
+Rows n2 to ci-n1 are release 4.0, the narrow bank (``narrow_4_0.rst``).
+n2 to n14 and tA are floorplan attempts run to global route on commit
+99bea22 with the narrow bank's flow files uncommitted (marked \*); their
+slack is setup at SS on the placed design with ideal clocks (``make
+narrow-gates``), and their overflow that of the last global route. n13
+stopped in detailed placement and has no row. signoff-n1 signed off a
+preview route of n4, which failed only the record, since no figures were
+recorded yet. n15 is the release layout (attempt n14 in the bank's own
+folder) and n16 the same layout rebuilt from commit 7f569c8, byte for byte;
+the flow rows give the flow's final report, whose worst setup path is the
+1 ns bound from ``rst_n`` to ``det_tvalid``. signoff-n2 is ``signoff run
+signoff/fluke_corr_narrow.toml --record`` on n15, checks-n16 ``make
+narrow-checks`` on n16, and whole-n1 the whole-run power with the record
+configuration ``signoff/fluke_corr_narrow_whole.toml`` (uncommitted at the
+run, committed in 347d917). release-n1 is the release bars on the files of
+commit 81b0669: 30 checks pass and the mutant draw fails, 25 of 30 by the
+main bench alone. ci-n1 is CI on a clean clone of commit 81b0669, which
+passed in 20 minutes 0 s beside signoff-16 and release-n1. ``layout_narrow.png``
+and ``congestion_narrow.png`` (``make narrow-pictures``) show n15.

@@ -1,0 +1,242 @@
+========================================
+Release 4.0: the narrow bank
+========================================
+
+This record covers release 4.0, the narrow bank ``fluke_corr_narrow``: the
+low-power bank of release 3.0 (its netlist, bench, clocks and power window)
+in an outline of release 1.0's height and at most 190.5 um wide. The plan is
+the FLUKE-CORR Architecture Plan, Section 15, and its change review (N1 to
+N5); the findings and what covers each are in ``doc/design_review.rst``,
+Section 6. The specification is Section 16 of ``doc/spec.rst``. Runs are
+named in ``runs/runs.rst``.
+
+
+1 Floorplan study
+=================
+
+The chip's row of sixteen banks must shrink by about 0.5 mm, so the bank
+must lose 33.7 um of its 224.2 um width. The six 256 x 128 stores and the
+two working-store halves take 117.0 um of the south row, which leaves 69 um
+of a 186.1 um core for channels and edge columns, against 103 um in lp-1.
+
+Before any layout run, the cell area of each unit was measured by region on
+lp-1's placed layout (``make narrow-regions``, ``scripts/layout/region_area.py``).
+A cell named by synthesis after its module belongs to that unit, and every
+other cell joins the unit that most of its net neighbours belong to. "Free"
+is the region less the macro halos, and density is cells over free area.
+
+====================  ======  ======  =====  =====  ============================================
+Region of lp-1        Width   Free    Cells  Dens.  Largest units (um2)
+                      (um)    (um2)   (um2)
+====================  ======  ======  =====  =====  ============================================
+West edge             16.0    1,175   123    0.10   feedthrough 121
+Sample channel        12.0    673     140    0.21   engine 81, capture 24, registers 19
+Spectrum to ws0       4.0     94      45     0.48   registers 22, engine 14
+Over ws0              8.4     405     200    0.50   engine 117, peak 56, registers 26
+ws0 to ws1            4.0     194     116    0.60   engine 69, peak 36
+Over ws1              8.4     405     221    0.55   peak 102, engine 66, lanes 51
+ws1 to acc0           4.0     97      51     0.52   peak 35, lanes 11
+Lane channel 0/1      21.5    1,466   657    0.45   lane 0 274, lane 1 287, peak 73
+Lane channel 2/3      21.5    1,466   628    0.43   lane 2 279, lane 3 279, peak 61
+East edge             16.0    1,176   127    0.11   feedthrough 127
+North-west corner     46.2    2,245   180    0.08   capture 90, ring 49, registers 26
+North band            140.5   7,013   3,045  0.43   engine 2,800, peak 113, registers 67
+====================  ======  ======  =====  =====  ============================================
+
+Three facts set the narrow floorplan. The edge columns are mostly empty
+(0.10), so they can shrink to the feedthrough registers and their buffers.
+The north-west corner holds only 180 um2 of control logic in 2,245 um2, so
+the code store can move west and give its room to the engine band. The lane
+channels are the densest part of the row that grows with width, so they
+take what is left. The working store's over-halves area (about 800 um2 of
+rows and 420 um2 of engine and peak logic) is lost when the halves stack,
+and that logic moves to the north band.
+
+
+2 Attempts
+==========
+
+Each attempt ran to global route (``make narrow-global-route``, 8 threads).
+"Placed" is setup at SS in mode func on the placed design with ideal
+clocks and the kit's wire estimate (``make narrow-gates``). "Overflow" is
+the last global route before detailed routing, and "away" the overflowed
+tracks that lie farther than the 2 um halo from a macro pin edge
+(``scripts/layout/overflow_edges.py``). The gate of detailed routing is
+placed setup within 50 ps of the period and at most 9 tracks of overflow,
+none away.
+
+=======  =============================================================  ========  ==========  ====  ========
+Attempt  Floorplan                                                      Placed    Overflow    Away  Tree
+                                                                        (ps)      (tracks)          (ps)
+=======  =============================================================  ========  ==========  ====  ========
+n2       working store stacked mid-row behind a 4 um gap, edges 8,      +2.1      306         most  -42.0
+         sample channel 14, lanes 17.7, code store at 12 um
+n3       working-store pin channel 8, edges 6                           -37.7     21          n/a   -0.7
+n4       working store at the east end, pins west across 8              -19.7     5           4     -14.4
+n5       sample channel 13, working-store channel 7, lanes 18.7         -13.3     6           3     -18.3
+n6       edges 5, sample channel 12, working-store channel 6,           -43.8     11          3     -9.7
+         lanes 20.7
+n7       edges 6, lanes 19.7                                            +26.0     5           1     -10.9
+n8       working-store channel 5, east edge 7                           +24.9     5           3     -20.0
+n9       n8 at a placement density of 0.60 instead of 0.65              +11.7     19          n/a   -11.1
+n10      working-store channel 6, east edge 7, lanes 19.2               +12.9     6           2     -20.0
+n11      back-to-back gaps of 2 um, east edge 6, lanes 21.7             +19.2     7           4     -42.3
+n12      back-to-back gaps of 2 um, east edge 7, lanes 21.2             -65.6     5           1     -32.5
+n13      n12 with a 60% placement blockage over the lane channels       failed    n/a         n/a   n/a
+tA       n12 with the code store at 8 um                                -28.2     54          14    +3.2
+n14      n10 with the code store at 8 um                                -29.9     4           0     -37.6
+=======  =============================================================  ========  ==========  ====  ========
+
+"Tree" is the flow's own worst setup after the clock tree, before its later
+repairs, and is given only for comparison. The causes, read from the
+congestion report's nets and the pictures, were these:
+
+- n2: the lower working-store half faced the spectrum store's back across
+  a bare 4 um gap, so its read and write data escaped west over the
+  spectrum store and overflowed at that store's pin edge.
+- n3 to n5: with the working store's own channel the overflow fell to
+  single tracks, which moved into the lane channels, 4 to 8 um from the
+  accumulator pins, as the lanes narrowed to 17.7 and 18.7 um.
+- n6 and n7: a 5 um west edge leaves the feedthrough registers and their
+  buffers 3 um of rows, and the wires overflowed at the sample store's back
+  edge. With the feedthrough column against the working store's halo, the
+  same happened at that store's back edge, which the 7 um east edge ends.
+- n9: a lower density target spread the lanes into the north band and
+  raised the overflow, so it was reverted. n13 (a partial blockage) left
+  no legal place for the lane slices' registers.
+- n11, n12 and tA: back-to-back gaps of 2 um widen the lanes by 2 um each,
+  but the spectrum store's pin edge overflowed by 54 tracks in tA, and
+  placed setup swung between +19 and -66 ps, so the 4 um gaps stay.
+
+Attempt n14 met both gates. Its four overflowed tracks lie at the pin edges
+of the spectrum store (0.00 um), the sample store (0.36 and 0.93 um) and
+accumulator 2 (0.45 um), against lp-1's nine at the spectrum store's pin
+edge. Its placed worst path is an engine multiplier stage (operand to
+``g_cmul[3]``), 29.9 ps short with ideal clocks. n4 was routed and signed
+off as a preview before its overflow was located (run signoff-n1, every
+check but the record passed); it is not the release.
+
+
+3 Layout
+========
+
+Layout n15 is n14 made in the bank's own folder (``make narrow-finish``,
+8 threads, 3 minutes). Its routed DEF equals n14's byte for byte, and again
+after the floorplan procedures were shared with release 1.0's floorplan
+(run n16). The final floorplan is in ``narrow/floorplan.tcl`` with each
+choice's reason, and the pictures are ``runs/layout_narrow.png`` and
+``runs/congestion_narrow.png``.
+
+The flow's final report gives setup at SS +1.1 ps and hold at FF +10.1 ps
+(rst_n to det_tvalid against its 1 ns bound). Sign-off, with its own
+extraction, gives +9.3 ps and +12.0 ps. The port path from ``rst_n`` on the
+north edge west of the code store to ``det_tvalid`` over the detection
+registers crosses about 123 um of the die, 4 um more than in release 1.0.
+No violation remained, so no ECO stage was run on the routed database.
+
+The following table gives the narrow bank beside lp-1, each from sign-off
+and the own checks on its routed layout.
+
+=========================================  ==============  ================  ================
+Figure                                     Limit           lp-1              n15
+=========================================  ==============  ================  ================
+Die area                                   26,700 um2      31,418 um2        26,689 um2
+Die (um)                                                   224.21 x 140.13   190.46 x 140.13
+Utilization, floorplan / routed                            53.4 / 56.1%      63.1 / 66.2%
+Setup at SS (func, shift, capture)         0               +19.3 ps          +9.3 ps
+Hold at FF                                 0               +11.2 ps          +12.0 ps
+Power, steady window                       67 mW           60.53 mW          60.37 mW
+Power, whole run                                           48.94 mW          48.72 mW
+Static IR drop                             3%              1.07%             0.95%
+Global-route overflow                      9 tracks        9                 4
+Clock-path slew, SS                        80 ps           67.1 ps           77.1 ps
+Clock-path slew, FF                        80 ps           48.6 ps           47.3 ps
+Register skew, SS / FF                     60 ps           40.6 / 22.1 ps    30.9 / 32.2 ps
+Insertion delay with SRAM pins, SS         400 ps          347.9 ps          338.8 ps
+Placed cells                                               42,268            42,081
+Cell area, routed                                          6,055 um2         6,038 um2
+SLVT share of cells                        32%             9.7%              13.9%
+=========================================  ==============  ================  ================
+
+The lp-1 figures come from runs signoff-lp2, record-p5 and lp-1's own
+checks (``runs/lp_3_0.rst``). The n15 figures come from runs signoff-n2,
+whole-n1 and the own checks of ``make narrow-checks`` (run checks-n16).
+
+The following table gives the power by group (``scripts/power/power_table.py``
+on each run's report), in mW at the typical corner, beside lp-1's.
+
+================================  =====  =====  =======  =====  ==========  =============  ==========
+Run                               Total  Views  Assumed  Clock  Other seq.  Combinational  Run
+================================  =====  =====  =======  =====  ==========  =============  ==========
+lp-1, steady window               60.53  11.84  26.00    2.70   8.64        11.34          signoff-lp2
+Narrow bank, steady window        60.37  12.10  26.00    2.59   8.66        11.01          signoff-n2
+lp-1, whole run                   48.94  7.17   26.00    2.05   6.27        7.44           record-p5
+Narrow bank, whole run            48.72  7.32   26.00    1.98   6.29        7.13           whole-n1
+================================  =====  =====  =======  =====  ==========  =============  ==========
+
+The narrow bank is 0.16 mW under lp-1 over the steady window: shorter wires
+take 0.33 mW from the combinational logic and 0.11 mW from the clock, and
+the SRAM views give 0.26 mW more. Static IR drop is 0.95% on VDD with nine
+M9 strap pairs, below the plan's estimate of about 1.3%.
+
+
+4 Sign-off
+==========
+
+``signoff run signoff/fluke_corr_narrow.toml --record`` on layout n15 (run
+signoff-n2, on the sign-off files of commit a0a9238) gave SIGNOFF PASS with
+30 checks in modes func, shift and capture, including the [frozen] ports and
+pin order against release 1.0's routed layout, DRC and LVS clean, and both
+planted faults of the derivative caught (a swapped pin order fails the
+[frozen] check, and a moved east pin fails ``make narrow-edge-pins``). Its
+figures are the derivative's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS fluke_corr_narrow: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks (``make narrow-checks``, run checks-n16) passed on n16: scan
+shift of 20 chains, four-state reset on RTL and netlist, the clock gating
+check in 12 runs, utilization reported (63.1% at the floorplan, 66.2%
+routed), SLVT share 13.9% of the cells, clock latency and skew at SS and
+FF, clock-path slew at SS, TT and FF in all three modes, every scripted
+register in its slice, the narrow outline target, the views of
+``build/views_narrow`` and the west and east pins against release 1.0::
+
+    note  die 190.458 um wide, reference 224.208 um, east pins shifted by -33.750 um
+    EDGE PINS PASS
+
+At ``--release`` (run release-n1, commit 81b0669) 30 checks pass and the
+mutant draw fails, 25 of 30 caught by the main bench alone against a bar of
+85%. The narrow bank has release 3.0's netlist, bench and draw, and the
+survivors are the same: drawn mutants 5, 15 and 23 change only an enable or
+the test pin of an SRAM clock gate, which no port shows and which the clock
+gating bench catches (28 of 30 in signoff-n2, where that bench counts),
+and mutants 8 and 10 survive both benches. ``tb/pending`` lists the row
+``fluke_corr_narrow:mutants:all`` with a 'tool:' reason that names both runs,
+as release 3.0's row does, and the 33 directed mutants of the gates (``make
+lp-mutants``, run in ``make signoff`` with release 3.0) stand in. Run
+release-n2 repeats the release bars with that row in place.
+
+A preview route of attempt n4 (run signoff-n1) passed every check but the
+record as well, with setup +24.3 ps at SS and 60.32 mW. It was routed
+before the gate's location clause was checked (4 of its 5 overflowed
+tracks lay in the lane channels), so it is not the release.
+
+
+5 Not done or open
+==================
+
+- The release mutant bar stays open on its 'tool:' row, as release 3.0's.
+- The clock-path slew at SS reaches 77.1 ps against the 80 ps limit, at a
+  leaf buffer of the core clock, against 67.1 ps in lp-1. It passes with
+  2.9 ps to spare, and no own check tightens it.
+- Setup at SS is +9.3 ps, held by the 1 ns bound from ``rst_n`` to
+  ``det_tvalid``, whose pins are 123 um apart. The flow's own report gives
+  +1.1 ps on that path; no ECO was needed, and none was run.
+- The attempts were judged on one placement each. Placed setup and the
+  location of single overflowed tracks moved by tens of picoseconds and
+  several gcells between floorplans that differ by 1 um, so the table shows
+  trends, not margins. No seed was varied.
+- The 2 um gap between back-to-back stores was tried once (n11, n12, tA) and
+  dropped; the working store was not tried in the north band.
+- The routed GDS carries its write time in its header, so only the DEF and
+  the netlist are compared byte for byte between rebuilds.
