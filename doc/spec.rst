@@ -935,11 +935,14 @@ Die (um)                                   224.208 x 140.130   190.458 x 140.130
 Die area (um2)                             31,418              26,689
 Core (um)                                  219.888 x 135.810   186.138 x 135.810
 Cells, taps and macros at the floorplan    53.2%               62.8%
+Cells, taps and macros when routed         55.7%               66.2%
 Macros in the south row (um of the row)    117.0 of 219.9      108.7 of 186.1
 =========================================  ==================  ==================
 
 Utilization is counted as in Section 10.1, with every flip-flop at its scan
-twin's size, and the floorplan stops above 66%. Release 3.0's layout
+twin's size, and the floorplan stops above 66%. The routed figures are
+those of run flow-5 and of the narrow bank's layout n15, counted on the
+DEF with the taps placed. Release 3.0's layout
 (lp-1) needs about 5,400 um2 of cells and taps when placed and 6,200 um2
 when routed, so the rows left beside the macros and their halos (about
 11,800 um2) run at about half density after routing, against about 37% in
