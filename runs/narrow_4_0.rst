@@ -214,7 +214,12 @@ and mutants 8 and 10 survive both benches. ``tb/pending`` lists the row
 ``fluke_corr_narrow:mutants:all`` with a 'tool:' reason that names both runs,
 as release 3.0's row does, and the 33 directed mutants of the gates (``make
 lp-mutants``, run in ``make signoff`` with release 3.0) stand in. Run
-release-n2 repeats the release bars with that row in place.
+release-n2 repeated the release bars on commit 602434f with that row in
+place: the same 30 checks pass, and the mutant draw fails alone, marked
+open on the row::
+
+    FAIL  mutants      1 of 2 items passed, 2036 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ... [open: tool: ...]
 
 A preview route of attempt n4 (run signoff-n1) passed every check but the
 record as well, with setup +24.3 ps at SS and 60.32 mW. It was routed
@@ -240,3 +245,40 @@ tracks lay in the lane channels), so it is not the release.
   dropped; the working store was not tried in the north band.
 - The routed GDS carries its write time in its header, so only the DEF and
   the netlist are compared byte for byte between rebuilds.
+
+
+6 CI
+====
+
+CI now builds the narrow bank through placement and runs its early
+sign-off (``make narrow-early``). It passed on a clean clone of commit
+81b0669 in 20 minutes 0 s beside two sign-off runs (ci-n1). Its steps were
+then timed one by one on a clean clone of commit 8f5010b, beside ``make
+signoff`` and a release run, as the following table gives.
+
+===========================  ========  ====================================
+Step                         Time (s)  Content
+===========================  ========  ====================================
+``model``                    2         Cases against the model
+``unit``                     67        Unit testbenches
+``bench``                    36        Release 1.0's bench
+``eco-bench``                49        Release 1.1's bench
+``eco-mutants``              17        Directed mutants of release 1.1
+``place``                    62        Release 1.0 to global placement
+``targets``                  36        Floorplan and scan targets
+``equivalence``              19        Placed netlist against the RTL
+``grade-constraints-check``  0         The grade's constraints
+``grade-bench``              52        The grade's bench at 0.909 ns
+``grade-edges-1ns``          4         Trial edges at 1.0 ns
+``grade-mutants``            22        Directed mutants on the grade
+``lp-mutant-list-check``     0         Directed mutant list
+``lp-function``              513       The bank's bench, coverage, draw
+``lp-mutants``               32        Directed mutants of the gates
+``lp-early``                 168       The bank to placement, early checks
+``narrow-early``             170       The narrow bank to placement, early
+                                       checks
+Total                        1,249
+===========================  ========  ====================================
+
+The narrow bank adds under three minutes. CI stays within 30 minutes, and
+near the aim of 20 minutes only on a quiet machine.

@@ -94,6 +94,7 @@ checks-n16   7f569c8   own checks       n/a       n/a       n/a        n/a      
 whole-n1     81b0669*  power, record    n/a       n/a       n/a        4         n/a        42,081  n/a
 release-n1   81b0669   release, FAIL    +9.3      0         +12.0      4         0 (drc)    42,081  6,038
 ci-n1        81b0669   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
+release-n2   602434f   release, FAIL    +9.3      0         +12.0      4         0 (drc)    42,081  6,038
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -258,5 +259,7 @@ configuration ``signoff/fluke_corr_narrow_whole.toml`` (uncommitted at the
 run, committed in 347d917). release-n1 is the release bars on the files of
 commit 81b0669: 30 checks pass and the mutant draw fails, 25 of 30 by the
 main bench alone. ci-n1 is CI on a clean clone of commit 81b0669, which
-passed in 20 minutes 0 s beside signoff-16 and release-n1. ``layout_narrow.png``
+passed in 20 minutes 0 s beside signoff-16 and release-n1. release-n2
+repeats the release bars on commit 602434f with the 'tool:' row in place:
+the mutant draw fails alone and is marked open on that row. ``layout_narrow.png``
 and ``congestion_narrow.png`` (``make narrow-pictures``) show n15.
