@@ -409,7 +409,7 @@ N2   The released target check       Serious   The narrow outline replaces   Tar
      area.                                     alone; specification Section  ``make narrow-checks``
                                                16.1, release notes and       (checks-n16); the released
                                                README state it.              configurations' checks in
-                                                                             signoff-16.
+                                                                             signoff-17.
 N3   Placing the north and south     Serious   ``narrow/pins.tcl`` moves     [frozen] ports and pin
      pins by connectivity would                release 1.0's pins by group   order (signoff-n2) and its
      permute release 1.0's order.              and checks every edge's       planted fault of two

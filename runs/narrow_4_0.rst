@@ -282,3 +282,71 @@ Total                        1,249
 
 The narrow bank adds under three minutes. CI stays within 30 minutes, and
 near the aim of 20 minutes only on a quiet machine.
+
+
+7 Clean rebuild and repeated runs
+=================================
+
+The build folder of the earlier runs was lost with the machine that held
+it, so the runs of this section start from empty build folders on commit
+8d2544c, whose layout and sign-off files are those of commit 7f569c8 (n16)
+and a0a9238 (signoff-n2).
+
+First, the four earlier layouts were rebuilt on a clean clone of commit
+6e1afac, the commit of release 3.1 and of run signoff-15 (run ref-1, ``make
+finish``, ``eco-layout``, ``grade-finish`` and ``lp-finish`` at 8 threads,
+11 minutes). Their routed DEFs agree with the digests recorded for flow-5's
+rebuild, eco-1, grade-2 and lp-1 (``runs/grade_bench_2_1.rst``, Section 5,
+and ``runs/lp_3_0.rst``), and serve as the reference of the comparisons
+below. Their SHA-256 digests are:
+
+================  ================================================================
+Layout            SHA-256 of the routed DEF
+================  ================================================================
+flow-5            c13411c858d9260f9c333f0cc9606c4590b488207da895889e6f93a805859ff9
+eco-1             4201033be082be4638515ebfd1b12455e34f9bf565c84b51a77e53d7f2e5d562
+grade-2           945890e3746a4e382ef53d04206e6c259fb36268b8b63465a6983ea85cb4de02
+lp-1              5ba7877a0e83268c074f71c41bf9274ba706137401125868ca554423c9e2fd2e
+n17 (narrow)      226c1a834b0ad6b5ed184d90563abdc67bcc70ea643664ecbccdcad571002327
+================  ================================================================
+
+n17 is the narrow layout made again (``make narrow-finish``, 8 threads,
+3 minutes 31 s). The DEF of n15 was lost, so n17 is not compared with it
+byte for byte; its layout inputs are unchanged since commit 7f569c8, both
+pictures made from it by ``make narrow-pictures`` equal the committed
+``layout_narrow.png`` and ``congestion_narrow.png`` byte for byte, and
+release-n3 read from it the same figures as signoff-n2 (setup +9.277 ps at
+SS, hold +11.981 ps at FF, 6,037.5 um2, 60.37 mW).
+
+The 'tool:' rows were tried again. ``signoff run
+signoff/fluke_corr_narrow.toml --release`` on n17 (run release-n3, 31
+minutes, 6 jobs) passed 30 checks and failed the mutant draw alone, 25 of
+30 caught by the main bench, marked open on the row, with the same
+survivors 5, 8, 10, 15 and 23. ``signoff run signoff/fluke_corr_lp.toml
+--release`` on lp-1, made again byte for byte in the same build (run release-lp4, 38
+minutes, 6 jobs) gave release 3.0's result again: 30 checks pass and the
+mutant draw fails alone, 25 of 30, marked open on release 3.0's row, with
+the same five survivors. Both rows stay open.
+
+``make signoff`` on a clean clone of commit 8d2544c (run signoff-17, 3 h
+43 min, partly beside ref-1, n17, release-n3, release-lp4 and ci-n2) built
+every layout from the committed files and passed all five configurations:
+fluke_corr (29 checks), fluke_corr_eco, fluke_corr_1100, fluke_corr_lp and
+fluke_corr_narrow (30 checks each) gave SIGNOFF PASS, every own check,
+view check and set of directed mutants passed (21 of 21 of release 1.1 at
+1.0 ns and on the grade, 33 of 33 of the gates), and make exited 0. Its
+routed DEFs of flow-5, eco-1, grade-2 and lp-1 equal ref-1's byte for byte,
+and its narrow DEF equals n17's. The narrow bank's figures equal
+signoff-n2's: setup +9.3 ps at SS, hold +12.0 ps at FF, 60.37 mW over the
+steady window, 6,037.5 um2 of cells, and in its own checks clock-path slew
+77.1 ps at SS, register skew 30.9 ps and insertion 338.8 ps at SS, SLVT
+13.9% of 42,081 cells, 66.2% routed utilization, and the west and east
+pins as release 1.0's::
+
+    SIGNOFF PASS fluke_corr_narrow: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    EDGE PINS PASS
+
+CI on a clean clone of commit 8d2544c with an empty HOME (run ci-n2)
+passed in 25 minutes 10 s beside signoff-17: within 30 minutes, but over
+the aim of 20 minutes, which ci-n1 met beside two sign-off runs (20 minutes
+0 s).

@@ -95,6 +95,12 @@ whole-n1     81b0669*  power, record    n/a       n/a       n/a        4        
 release-n1   81b0669   release, FAIL    +9.3      0         +12.0      4         0 (drc)    42,081  6,038
 ci-n1        81b0669   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
 release-n2   602434f   release, FAIL    +9.3      0         +12.0      4         0 (drc)    42,081  6,038
+ref-1        6e1afac   layouts rebuilt  n/a       n/a       n/a        n/a       n/a        n/a     n/a
+n17          8d2544c   GDS (flow)       +1.1      0         +10.1      4         0          42,081  n/a
+release-n3   8d2544c   release, FAIL    +9.3      0         +12.0      4         0 (drc)    42,081  6,038
+ci-n2        8d2544c   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
+release-lp4  8d2544c   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
+signoff-17   8d2544c   make signoff     +9.3      0         +12.0      4         0 (drc)    42,081  6,038
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -242,7 +248,7 @@ SIGNOFF PASS with their planted faults (18 of 18 and 5 of 5). ci-c2 is CI
 on a clean clone of commit 436c117 (documents only after 6e1afac), which
 passed in 16 minutes 36 s with the machine otherwise idle.
 
-Rows n2 to ci-n1 are release 4.0, the narrow bank (``narrow_4_0.rst``).
+Rows n2 to signoff-17 are release 4.0, the narrow bank (``narrow_4_0.rst``).
 n2 to n14 and tA are floorplan attempts run to global route on commit
 99bea22 with the narrow bank's flow files uncommitted (marked \*); their
 slack is setup at SS on the placed design with ideal clocks (``make
@@ -259,7 +265,28 @@ configuration ``signoff/fluke_corr_narrow_whole.toml`` (uncommitted at the
 run, committed in 347d917). release-n1 is the release bars on the files of
 commit 81b0669: 30 checks pass and the mutant draw fails, 25 of 30 by the
 main bench alone. ci-n1 is CI on a clean clone of commit 81b0669, which
-passed in 20 minutes 0 s beside signoff-16 and release-n1. release-n2
+passed in 20 minutes 0 s beside release-n1 and a ``make signoff``
+run on a clean clone of the same commit, which stopped unfinished when its
+machine was shut down and has no row. release-n2
 repeats the release bars on commit 602434f with the 'tool:' row in place:
 the mutant draw fails alone and is marked open on that row. ``layout_narrow.png``
 and ``congestion_narrow.png`` (``make narrow-pictures``) show n15.
+
+Rows ref-1 to signoff-17 start from empty build folders, after the build
+folder of the earlier runs was lost with its machine (``narrow_4_0.rst``,
+Section 7). ref-1 rebuilt the layouts of flow-5, eco-1, grade-2 and lp-1 on
+a clean clone of commit 6e1afac, as the reference of the byte comparisons;
+their DEFs agree with the digests recorded earlier, and Section 7 of the
+record gives them in full. n17 is the narrow layout made again on commit
+8d2544c; its pictures equal the committed ones byte for byte. release-n3
+and release-lp4 tried the two 'tool:' rows again at ``--release`` on n17
+and on lp-1 made again: each passed 30 checks and failed the mutant draw
+alone, 25 of 30, marked open on its row. ci-n2 is CI on a clean clone of
+commit 8d2544c with an empty HOME, which passed in 25 minutes 10 s beside
+signoff-17. signoff-17 is ``make signoff`` on a
+clean clone of commit 8d2544c (3 h 43 min, partly beside the other runs of
+this group): all five configurations SIGNOFF PASS in modes func, shift and
+capture, every own check and directed mutant set passing, the DEFs of
+flow-5, eco-1, grade-2 and lp-1 equal to ref-1's byte for byte and the
+narrow DEF equal to n17's, and make exited 0. Its row gives the narrow
+bank's figures.
