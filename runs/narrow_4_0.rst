@@ -347,6 +347,12 @@ pins as release 1.0's::
     EDGE PINS PASS
 
 CI on a clean clone of commit 8d2544c with an empty HOME (run ci-n2)
-passed in 25 minutes 10 s beside signoff-17: within 30 minutes, but over
+passed in 25 minutes 10 s beside signoff-17, and on a clean clone of
+commit 271a4bc (documents only after 8d2544c) with the machine otherwise
+idle in 26 minutes 6 s (run ci-n3). Both are within 30 minutes but over
 the aim of 20 minutes, which ci-n1 met beside two sign-off runs (20 minutes
-0 s).
+0 s) on the earlier machine: the same steps run slower on this one, and the
+bank's function step (``make lp-function``) alone took about 10 minutes.
+Running its mutant draw with 15 jobs instead of 8 saved under a minute,
+so ``.ci/run`` was left as it is. The margin to 30 minutes is about four
+minutes, and is open.

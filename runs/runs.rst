@@ -101,6 +101,7 @@ release-n3   8d2544c   release, FAIL    +9.3      0         +12.0      4        
 ci-n2        8d2544c   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
 release-lp4  8d2544c   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
 signoff-17   8d2544c   make signoff     +9.3      0         +12.0      4         0 (drc)    42,081  6,038
+ci-n3        271a4bc   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -248,7 +249,7 @@ SIGNOFF PASS with their planted faults (18 of 18 and 5 of 5). ci-c2 is CI
 on a clean clone of commit 436c117 (documents only after 6e1afac), which
 passed in 16 minutes 36 s with the machine otherwise idle.
 
-Rows n2 to signoff-17 are release 4.0, the narrow bank (``narrow_4_0.rst``).
+Rows n2 to ci-n3 are release 4.0, the narrow bank (``narrow_4_0.rst``).
 n2 to n14 and tA are floorplan attempts run to global route on commit
 99bea22 with the narrow bank's flow files uncommitted (marked \*); their
 slack is setup at SS on the placed design with ideal clocks (``make
@@ -272,7 +273,7 @@ repeats the release bars on commit 602434f with the 'tool:' row in place:
 the mutant draw fails alone and is marked open on that row. ``layout_narrow.png``
 and ``congestion_narrow.png`` (``make narrow-pictures``) show n15.
 
-Rows ref-1 to signoff-17 start from empty build folders, after the build
+Rows ref-1 to ci-n3 start from empty build folders, after the build
 folder of the earlier runs was lost with its machine (``narrow_4_0.rst``,
 Section 7). ref-1 rebuilt the layouts of flow-5, eco-1, grade-2 and lp-1 on
 a clean clone of commit 6e1afac, as the reference of the byte comparisons;
@@ -289,4 +290,6 @@ this group): all five configurations SIGNOFF PASS in modes func, shift and
 capture, every own check and directed mutant set passing, the DEFs of
 flow-5, eco-1, grade-2 and lp-1 equal to ref-1's byte for byte and the
 narrow DEF equal to n17's, and make exited 0. Its row gives the narrow
-bank's figures.
+bank's figures. ci-n3 is CI on a clean clone of commit 271a4bc
+(documents only after 8d2544c) with the machine otherwise idle, which
+passed in 26 minutes 6 s.
