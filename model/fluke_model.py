@@ -347,9 +347,8 @@ def frame_periods(beats, shift=SAMPLE_SHIFT):
 
     Returns (periods, flags): periods[p] is a list of (real, imag) int64
     arrays of 256 captured samples, flags the FLAG_* bits that were set.
-    A period is dropped by the pixel lead rule when its pixel already holds
-    two more stored periods than the other pixel, which is the only state in
-    which both of its halves are full and the other pixel holds none.
+    A period is dropped by the pixel lead rule when its pixel has already
+    stored two more periods than the other pixel.
     """
     framing = [PixelFraming(), PixelFraming()]
     periods = [[], []]
