@@ -41,6 +41,7 @@ module fc_capture (
   logic [1:0]      oldest_q;
   logic [1:0]      room_q;
   logic            live_q;
+  logic [2:0]      ahead_q;
 
   logic [1:0][5:0] beat_next;
   logic [1:0]      storing_next;
@@ -49,6 +50,7 @@ module fc_capture (
   logic [1:0][1:0] full_next;
   logic [1:0]      oldest_next;
   logic [1:0]      room_next;
+  logic [2:0]      ahead_next;
 
   // ---------------------------------------------------------------------------
   // Beat decode
@@ -82,8 +84,9 @@ module fc_capture (
       free_half[p][1] = !full_q[p][1] || (eng_release[p] && oldest_q[p]);
 
       // A period is decided at its first beat. With no free half the beat
-      // gets through only when the other pixel holds no complete period,
-      // and the pixel then leads by two periods.
+      // gets through only when the other pixel has not completed the period
+      // that pairs with this pixel's oldest stored one (room_q), and the
+      // period is then discarded by the lead rule.
       first_beat[p] = beat_q[p] == 6'd0 && !skipping_q[p];
       store_new[p]  = ctrl_enable && free_half[p] != 2'b00;
       lead[p]       = ctrl_enable && free_half[p] == 2'b00;
@@ -108,6 +111,7 @@ module fc_capture (
     fill_half_next = fill_half_q;
     full_next      = full_q;
     oldest_next    = oldest_q;
+    ahead_next     = ahead_q;
 
     for (int p = 0; p < 2; p++) begin
       // Engine release
@@ -128,6 +132,7 @@ module fc_capture (
           skipping_next[p] = missing[p];
           if (complete[p] && store_beat[p]) begin
             full_next[p][half[p]] = 1'b1;
+            ahead_next            = p == 0 ? ahead_q + 3'd1 : ahead_q - 3'd1;
             if (!eng_release[p] && !full_q[p][!half[p]]) begin
               oldest_next[p] = half[p];
             end
@@ -144,14 +149,21 @@ module fc_capture (
     if (eng_discard) begin
       storing_next = '0;
       full_next    = '0;
+      ahead_next   = '0;
     end
 
     // A pixel has no room while its next beat would open a period with both
-    // halves full and the other pixel holds a complete period.
+    // halves full and it has not stored two more periods than the other
+    // pixel (FLUKE-CORR Interface Specification, Section 2.3). ahead_q counts
+    // the complete stored periods of pixel 0 less those of pixel 1 since the
+    // last discard, from -2 to 2. The beat then waits until the engine frees
+    // a half, which it always does: either it reads the waiting pixel's
+    // oldest half in forward pass 0, or the other pixel's partner period is
+    // complete and the next pair can start.
     room_next[0] = !(beat_next[0] == 6'd0 && !skipping_next[0] && full_next[0] == 2'b11
-                     && full_next[1] != 2'b00);
+                     && ahead_next != 3'd2);
     room_next[1] = !(beat_next[1] == 6'd0 && !skipping_next[1] && full_next[1] == 2'b11
-                     && full_next[0] != 2'b00);
+                     && ahead_next != 3'b110);
   end
 
   always_ff @(posedge clk) begin
@@ -164,6 +176,7 @@ module fc_capture (
       oldest_q    <= '0;
       room_q      <= '0;
       live_q      <= 1'b0;
+      ahead_q     <= '0;
     end else begin
       beat_q      <= beat_next;
       storing_q   <= storing_next;
@@ -173,6 +186,7 @@ module fc_capture (
       oldest_q    <= oldest_next;
       room_q      <= room_next;
       live_q      <= 1'b1;
+      ahead_q     <= ahead_next;
     end
   end
 

@@ -69,7 +69,10 @@ module fc_eng_sequencer
   assign integ_len_now    = rise ? integ_len_m1 : integ_len;
   assign period_index_now = restart_now ? 8'd0 : period_index;
   assign stop_done        = !busy && stop_pending;
-  assign start            = !busy && !stop_pending && ctrl_enable && cap_ready == 2'b11 && !peak_busy;
+  // No period starts in the cycle of a discard, in which cap_ready still
+  // shows the halves that the capture is clearing.
+  assign start            = !busy && !stop_pending && !eng_discard && ctrl_enable
+                            && cap_ready == 2'b11 && !peak_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin

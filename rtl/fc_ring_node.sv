@@ -198,9 +198,12 @@ module fc_ring_node (
     end
   end
 
-  // The data register carries the write data out and the read data back
+  // The data register carries the write data out and the read data back. A
+  // failed read returns zero, also when it fails at its last request byte.
   always_ff @(posedge ring_clk) begin
-    if (own_byte && rx_pos >= POS_DATA) begin
+    if (access_failed && !reg_write) begin
+      reg_wdata <= 32'd0;
+    end else if (own_byte && rx_pos >= POS_DATA) begin
       case (rx_pos)
         3'd3:    reg_wdata[7:0]   <= ring_in_data;
         3'd4:    reg_wdata[15:8]  <= ring_in_data;
@@ -209,8 +212,6 @@ module fc_ring_node (
       endcase
     end else if (access_done && !reg_write) begin
       reg_wdata <= reg_rdata;
-    end else if (access_failed && !reg_write) begin
-      reg_wdata <= 32'd0;
     end
   end
 
