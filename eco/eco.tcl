@@ -174,12 +174,22 @@ while {[gets $plan line] >= 0} {
 }
 close $plan
 
+# A strip whose band is full is widened by 5 um on each side at a time, so
+# that the register stays as close to its chain as the rows allow.
+set widen_step [expr {round(5.0 * $dbu)}]
 dict for {chain members} $groups {
     foreach member $members {
         lassign $member inst x y west east
-        if {![put $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
-                  [expr {round($west * $dbu)}] [expr {round($east * $dbu)}] $band_floor $band_ceiling]} {
-            utl::error FLW 921 "No room in the north band of chain $chain's strip for [$inst getName]"
+        set west [expr {round($west * $dbu)}]
+        set east [expr {round($east * $dbu)}]
+        while {![put $inst [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+                     $west $east $band_floor $band_ceiling]} {
+            if {$west <= [$core xMin] && $east >= [$core xMax]} {
+                utl::error FLW 921 "No room in the north band for [$inst getName] of chain $chain"
+            }
+            set west [expr {$west - $widen_step}]
+            set east [expr {$east + $widen_step}]
+            utl::report "Chain $chain: strip widened to [expr {$west / double($dbu)}] .. [expr {$east / double($dbu)}] um for [$inst getName]"
         }
     }
     lassign [[lindex [lindex $members 0] 0] getLocation] x y

@@ -186,13 +186,14 @@ plusargs  = ["+test=workload", "+test=integ1", "+test=integ256", "+test=weak_ret
 [frozen]
 start  = "build/flow/results/asap7/fluke_corr/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_38273_", "_38275_", "_38277_", "_38279_", "_38281_", "_38283_",
-          "_38285_", "_38287_", "_38327_", "_38328_", "_38329_", "_38330_",
-          "_38331_", "_38332_", "_38333_", "_38334_", "_38337_", "_38338_",
-          "_38339_", "_38340_", "_38341_", "_38342_", "_38343_", "_38344_",
-          "_38551_", "_38552_", "_38556_", "_38560_", "_38561_", "_38714_",
-          "_38715_", "_38720_", "_38725_", "_38734_", "_38738_", "_38742_",
-          "_39508_", "_39509_", "hold12163"]
+except = ["_38866_", "_38868_", "_38870_", "_38872_", "_38874_", "_38876_",
+          "_38878_", "_38880_", "_39191_", "_39192_", "_39193_", "_39194_",
+          "_39195_", "_39196_", "_39197_", "_39198_", "_39200_", "_39201_",
+          "_39202_", "_39203_", "_39204_", "_39205_", "_39206_", "_39207_",
+          "_39208_", "_39238_", "_39239_", "_39247_", "_39248_", "_39250_",
+          "_39255_", "_39256_", "_39260_", "_39261_", "_39264_", "_39265_",
+          "_39268_", "_39269_", "_39272_", "_39273_", "_39276_", "_39277_",
+          "_40001_", "hold10514"]
 reason = "gates left without loads by the change of the read path and the scan stitch are removed"
 
 [[goal]]
