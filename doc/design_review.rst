@@ -115,14 +115,14 @@ S4   Enable is cleared in the        Serious   The current period finishes,  ``i
      next enable.                              next enable starts a new      then runs a new integration
                                                integration at sequence       from sequence number 0.
                                                number 0 (Interface 6.2).
-S5   One pixel runs two periods      Serious   The leading pixel's new       ``framing``, with one pixel
-     ahead and fills both its                  period is discarded with      sent two periods ahead.
+S5   One pixel runs two periods      Serious   The leading pixel's period    ``framing``, with one pixel
+     ahead and fills both its                  n+2 is discarded with         sent two periods ahead.
      halves. Holding ``smp_tready``            ERRORS.pixel_lead when the
-     low then blocks the other                 other pixel holds no
-     pixel's beats on the shared               complete period, and the
-     stream, and the bank                      stream waits only when a
-     deadlocks.                                period can start (Interface
-                                               2.3).
+     low then blocks the other                 other pixel has not
+     pixel's beats on the shared               completed its period n.
+     stream, and the bank                      Otherwise the stream waits
+     deadlocks.                                until the engine frees a
+                                               half (Interface 2.3).
 S6   Two accumulators are equal.     Serious   Ties go to the lowest         ``ties``, with equal peaks
      The reported peak depends on              Doppler bin and then the      in different lanes, lags and
      the order of the lanes and on             lowest lag (Spec 3.6).        Doppler bins.

@@ -68,7 +68,9 @@ interleave the beats of the two pixels in any order.
 ``rst_n`` is 0 and stays 0 until the core reset ends (Section 8). It is also
 0 while the offered beat is the first of a period of a pixel that has no
 free half, unless the rule of Section 2.3 discards that period. A beat of a
-pixel that has room is not held back by the other pixel.
+pixel that has room is not held back by the other pixel. While
+``smp_tvalid`` is 0, ``smp_tready`` is that of the pixel that ``smp_tid``
+names.
 
 2.2 Framing
 -----------
@@ -109,14 +111,19 @@ the two pixels stay one period apart in all later pairings.
 A pixel may start period n+2 only once the other pixel's period n is
 complete. When the first beat of a pixel's period arrives while both its
 halves hold complete periods that the engine has not read, the outcome
-depends on the other pixel. If the other pixel holds no complete period,
-the whole new period is accepted and discarded and ERRORS.pixel_lead is set.
-If it holds one, ``smp_tready`` stays 0 until the engine frees a half.
+depends on the other pixel. If the other pixel has not completed its period
+n, the whole new period is accepted and discarded and ERRORS.pixel_lead is
+set. Otherwise ``smp_tready`` stays 0 until the engine frees a half.
 
 A stall of this kind always ends, because either forward pass 0 is reading
 a half of that pixel or both pixels hold a complete period and the next
-period can start. A period that waits for the detection buffer (Section 3)
-holds the stream in this way until the detections are taken.
+period can start. When that period starts at the edge after the beat that
+completes its pair (FLUKE-CORR Correlator Bank Specification, Section 4.1),
+a stalled first beat of pixel 0 is taken at the 68th clk edge after that
+beat, and one of pixel 1 64 edges later. Each capture write that falls in
+forward pass 0 delays both by one cycle. A period that waits for the
+detection buffer (Section 3) holds the stream in this way until the
+detections are taken.
 
 
 3 Detection Stream
@@ -173,9 +180,9 @@ nodes that it passes before it reaches its target.
 
 A request with a hop count other than 0 is forwarded with the count
 decremented by one, and a response is forwarded unchanged. Each byte leaves
-two ring cycles after it arrived, except the header. The header waits for
-the hop count, because the node must know whose request it is, and leaves
-one ring cycle after the hop count arrives.
+two ring cycles after it arrived, except the header. The header of every
+packet, request or response, waits for byte 1 and leaves one ring cycle
+after it arrives.
 
 5.3 Own Requests
 ----------------
@@ -203,8 +210,8 @@ own request, from its last byte to the end of its response, arriving bytes
 are dropped and not counted, so the node takes the next byte after its
 response as a header. A byte that arrives before the response header leaves
 turns the status into 11, which replaces any other status. The access itself
-is performed or refused as it would have been. A byte that arrives after the
-header has left is dropped without a report.
+is performed or refused as it would have been. A byte that arrives at or
+after the edge at which the header leaves is dropped without a report.
 
 While the core is in reset, a request for this node is answered at once,
 with its header two ring cycles after its last byte and status 10.
@@ -283,6 +290,10 @@ a stop is pending. The current period, if any, finishes, including its
 accumulation and, if it is the last of its integration, its detections. The
 unfinished integration and all stored and partial sample periods are then
 discarded, and STATUS.idle rises once the engine and the lanes have drained.
+A STATUS read performed at the 10th clk edge after the compare edge of a
+stopped period (Section 6.5), or later, returns idle = 1. With no period
+running, a read performed at the fourth clk edge after the edge at which the
+write of 0 to CTRL.enable takes effect, or later, returns idle = 1.
 
 Software waits for STATUS.idle before it sets CTRL.enable again. If
 CTRL.enable rises while a stop is pending, the stop still completes and
@@ -337,7 +348,8 @@ Bits    Field           Access  Reset  Function
 
 ERRORS (0x03) has the fields in the following table. A bit is set by its
 event and cleared by a write of 1. An event in the same cycle as the clear
-keeps the bit set.
+keeps the bit set. A framing or pixel-lead event falls in the cycle after
+the edge that takes its beat.
 
 ======  ==============  ======  =====  =============================================
 Bits    Field           Access  Reset  Function
@@ -346,8 +358,9 @@ Bits    Field           Access  Reset  Function
                                        was 0 and was dropped.
 1       tlast_early     RW1C    0      A pixel's ``smp_tlast`` came before beat 63.
 2       tlast_missing   RW1C    0      A pixel's beat 63 came without ``smp_tlast``.
-3       pixel_lead      RW1C    0      A pixel's period was discarded because that
-                                       pixel ran two periods ahead (Section 2.3).
+3       pixel_lead      RW1C    0      A pixel's period n+2 was discarded because
+                                       the other pixel had not completed its period
+                                       n (Section 2.3).
 ======  ==============  ======  =====  =============================================
 
 CODE_INDEX (0x04) has the field in the following table.
@@ -483,8 +496,9 @@ Event                   Behavior at the ports
 ``rst_n`` falls         ``smp_tready`` and ``det_tvalid`` fall at once.
                         Detections not yet transferred are lost. Within four
                         ring cycles the ring node sees the reset, fails an
-                        outstanding access with status 10 and answers every
-                        later request with status 10.
+                        outstanding access with status 10 and sends its
+                        response header two ring cycles later. It answers
+                        every later request with status 10.
 ``rst_n`` rises         ``smp_tready`` stays 0 until the synchronized reset is
                         released and is 1 no later than the fourth rising clk
                         edge after ``rst_n`` rises. ``det_tvalid`` stays 0

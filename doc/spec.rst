@@ -267,6 +267,14 @@ A period starts when all of the following hold:
 - The previous period has drained.
 - The peak search holds no detections that wait for the output buffer.
 
+A period starts at the clk edge after the edge that takes the beat which
+completes its pair, if the other conditions hold then. For the last period
+of an integration, the compare edge (FLUKE-CORR Interface Specification,
+Section 6.5) falls 5,675 edges after that beat. The next period can start
+5,682 edges after a period starts, which is 8 edges after the compare edge
+of a last period. Each capture write that falls in forward pass 0 delays
+the compare edge and the next start by one cycle.
+
 The output buffer holds two detections. When the last period of an
 integration ends while the buffer is not empty, the peak search keeps the new
 peaks and the next period waits until the buffer has taken them.
@@ -300,18 +308,20 @@ Item                                                      Cycles
 ========================================================  ============
 Forward passes, 2 pixels x 4 passes x 64                  512
 Doppler passes, 8 bins x 2 pixels x 5 passes x 64         5,120
-Spectrum store turnaround after the last forward pass     about 20
+Spectrum store turnaround after the last forward pass     16
 Capture writes that take the sample store from forward    at most 128
-pass 0
-Drain, neighbor reads and start of the next period        about 30
-Total                                                     about 5,810
+pass 0, with every period framed correctly
+Drain, neighbor reads and start of the next period        34
+Total                                                     at most 5,810
 ========================================================  ============
 
-The total leaves about 330 cycles (5%) against the limit of Section 1. The
+The total leaves 334 cycles (5%) against the limit of Section 1. The
 turnaround is the engine pipeline depth, because the multiply passes read the
 single-port spectrum store only after the last forward writes have landed.
-Capture writes at most 128 words a period, and only those that fall in
-forward pass 0 cost a cycle.
+Capture writes at most 128 words a period when every period is framed
+correctly. Each beat of a stored period that ends early or misses its
+``smp_tlast`` is written as well, and costs a cycle where it falls in
+forward pass 0.
 
 
 5 Memories
