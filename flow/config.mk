@@ -56,8 +56,17 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_TCL)/slices.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
+
+# The pin placement step places pins by the netlist's connectivity, so every
+# signal pin is put back where release 1.0 first had it (flow-5, the table
+# that grade/pins.tcl reads, which runs flow/slices.tcl first). A layout made
+# from a changed netlist then keeps the abstract that the chip holds.
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_DIR)/grade/pins.tcl
+
+# The two combinational port paths get strong output buffers at their pins,
+# and the gate in front of each beside it (grade/port_paths.tcl, which
+# stitches the scan chains first with flow/scan_stitch.tcl).
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/grade/port_paths.tcl
 
 # Ports are buffered with BUFx4f at placement. Repair sizes most of them
 # down later, but the port paths start from stronger drivers: in two pairs of

@@ -11,7 +11,7 @@ FLOW_SDC     := constraints/flow.sdc
 # its own flow scripts in FLOW_EXTRA_SOURCES.
 FLOW_CONFIG        ?= flow/config.mk
 FLOW_VARIANT       ?= base
-FLOW_EXTRA_SOURCES ?=
+FLOW_EXTRA_SOURCES ?= grade/pins.tcl grade/port_paths.tcl grade/release_1_0_pins.txt
 FUNC_SDC           ?= constraints/func.sdc
 SHIFT_SDC          ?= constraints/shift.sdc
 CAPTURE_SDC        ?= constraints/capture.sdc

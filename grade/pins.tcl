@@ -1,12 +1,13 @@
 #===============================================================================
-# pins.tcl  Release 1.0's signal pins on the grade
+# pins.tcl  Release 1.0's signal pins, put back before placement
 #===============================================================================
 # Sourced before global placement, in place of flow/slices.tcl, which it
-# runs first. The pin placement step ahead of it places pins by the grade's
+# runs first. The pin placement step ahead of it places pins by the netlist's
 # own connectivity; every signal pin is put back here where release 1.0's
-# routed layout has it (grade/release_1_0_pins.txt), so that the grade's
-# abstract is a drop-in for releases 1.0 and 1.1. Sign-off's [frozen] table
-# checks the result on the routed grade.
+# routed layout flow-5 has it (grade/release_1_0_pins.txt), so that each
+# layout's abstract is a drop-in for the chip's. Sign-off's [frozen] table
+# checks the result on every routed derivative, and make grade-pins-check on
+# release 1.0.
 source [file join [file dirname [info script]] .. flow slices.tcl]
 
 set block [ord::get_db_block]
@@ -23,7 +24,7 @@ while {[gets $table line] >= 0} {
     set bterm [$block findBTerm $name]
     set layer [$tech findLayer $layer_name]
     if {$bterm eq "NULL" || $layer eq "NULL"} {
-        utl::error FLW 3 "pin $name on $layer_name of release 1.0 is not in the grade"
+        utl::error FLW 3 "pin $name on $layer_name of release 1.0 is not in the netlist"
     }
     foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
@@ -39,7 +40,7 @@ close $table
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {![dict exists $placed [$bterm getName]]} {
-        utl::error FLW 4 "pin [$bterm getName] of the grade has no place in release 1.0"
+        utl::error FLW 4 "pin [$bterm getName] has no place in release 1.0"
     }
 }
 utl::report "Pins placed as in release 1.0: [dict size $placed]"

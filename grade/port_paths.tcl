@@ -1,16 +1,18 @@
 #===============================================================================
-# port_paths.tcl  The grade's two combinational port paths at their edge
+# port_paths.tcl  Combinational port paths placed at their edge
 #===============================================================================
 # Sourced after global placement, in place of flow/scan_stitch.tcl, which it
-# runs first. At 909 ps two port paths have no register: rst_n to det_tvalid
-# (the 1.0 ns reset bound less the 550 ps output budget, counted from the
-# mean clock arrival) and smp_tid to smp_tready (909 - 30 - 400 - 400 = 79
+# runs first. Two port paths have no register: rst_n to det_tvalid (the 1.0
+# ns reset bound less the 550 ps output budget, counted from the mean clock
+# arrival) and smp_tid to smp_tready (at 909 ps, 909 - 30 - 400 - 400 = 79
 # ps). Placement times them with ideal clocks, where the first still shows
 # over 130 ps of slack, so it left det_tvalid's port buffer 67 um from its
 # pin after sizing it down to BUFx2, and the port buffer step then kept that
-# size for good (run grade-0: 61.5 ps in that buffer, -6.7 ps at sign-off).
-# Here the output buffer of each path becomes a strong one at its pin, and
-# the gate that drives only that buffer stands beside it.
+# size for good (run grade-0: 61.5 ps in that buffer, -6.7 ps at sign-off;
+# release 1.0 made from the mended RTL: +1.0 ps, and -8.2 ps after release
+# 1.1's change moved the mean arrival). Here the output buffer of each path
+# becomes a strong one at its pin, and the gate that drives only that buffer
+# stands beside it.
 source [file join [file dirname [info script]] .. flow scan_stitch.tcl]
 
 set block  [ord::get_db_block]

@@ -14,6 +14,11 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/lp/synth/fluke_corr.v
 # script and table, which run the slice regions first).
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/grade/pins.tcl
 
+# The scan chains are stitched as in release 3.0's layout lp-1. Release 1.0
+# places its port paths at their edge from release 4.1 on, and the narrow
+# bank and this one keep the plain stitch, with which they close.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
 # Memory clock gates: held aside from the tree, then hung on it with the
 # SRAMs' strong buffers and placed beside the macros' clock pins.
 export PRE_CTS_TCL  = $(PROJECT_DIR)/lp/cts_pre.tcl
