@@ -193,7 +193,7 @@ except = ["_38866_", "_38868_", "_38870_", "_38872_", "_38874_", "_38876_",
           "_39208_", "_39238_", "_39239_", "_39247_", "_39248_", "_39250_",
           "_39255_", "_39256_", "_39260_", "_39261_", "_39264_", "_39265_",
           "_39268_", "_39269_", "_39272_", "_39273_", "_39276_", "_39277_",
-          "_40001_", "hold10514"]
+          "_40001_", "hold9640"]
 reason = "gates left without loads by the change of the read path and the scan stitch are removed"
 
 [[goal]]
