@@ -17,6 +17,7 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include narrow/narrow.mk
+include fixes/fixes.mk
 
 .PHONY: all test ci cases model unit bench function early targets equivalence \
         signoff own-checks views clean
@@ -30,12 +31,16 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # The committed cases must equal a fresh run of their generator. The planted
-# faults and the directed mutants of release 1.1 are written by hand, and
-# those of release 3.0 by their own generator (lp-mutant-list-check).
+# faults, the directed mutants of release 1.1 and the reverse patches of the
+# mended port faults are written by hand, those of release 3.0 by their own
+# generator (lp-mutant-list-check), and the cases of the mended faults' runs
+# by fixes/gen_cases.py (fixes-cases-check).
 model:
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --output build/model/cases
-	diff -r -x faults -x eco_mutants -x lp_mutants tests/cases build/model/cases
+	diff -r -x faults -x eco_mutants -x lp_mutants -x fault_mutants $(addprefix -x ,$(FIXES_CASES)) \
+	  tests/cases build/model/cases
+	$(MAKE) --no-print-directory fixes-cases-check
 	$(PYTHON) model/check_weak_return.py
 	$(PYTHON) model/bypass_faults.py
 
@@ -50,14 +55,15 @@ unit:
 #-------------------------------------------------------------------------------
 # Sign-off groups run while working
 #-------------------------------------------------------------------------------
-bench:
+# Release 1.0's sign-off reads its own source copy, with the runs of fixes/.
+bench: fixes-source
 	$(SIGNOFF) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 # The bench, its coverage and the mutants, as CI runs them
-function:
+function: fixes-source
 	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: place
+early: place fixes-source
 	$(SIGNOFF) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb.def --out build/signoff/early
 
 targets: place
@@ -99,7 +105,7 @@ targets: place
 # bench still runs here (grade-bench).
 test ci: model unit bench eco-bench eco-mutants place targets equivalence \
 	grade-constraints-check grade-bench grade-edges-1ns grade-mutants \
-	lp-mutant-list-check lp-function lp-mutants lp-early narrow-early
+	lp-mutant-list-check lp-function lp-mutants lp-early narrow-early fault-mutants
 
 #-------------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -117,10 +123,11 @@ test ci: model unit bench eco-bench eco-mutants place targets equivalence \
 # then. Every step runs, and the target fails if any of them failed. The
 # floorplan and placement DEF files are made for the planted faults that
 # read them, since finish writes neither.
-signoff: floorplan place finish
+signoff: floorplan place finish fixes-source
 	status=0; \
 	$(SIGNOFF) -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks SIM_DESIGN=$(FIXES_SRC)/design.json || status=1; \
+	$(MAKE) --no-print-directory fault-mutants || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-pins-check || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \

@@ -15,14 +15,15 @@ ECO_COPY    := rtl model tb tests/cases design.json
 # whatever the dates, so that synthesis and layout follow only real changes.
 eco-source:
 	mkdir -p $(ECO_DIR)
-	find rtl model tb tests/cases design.json $(ECO_PATCHES) -type f ! -path '*__pycache__*' \
+	find rtl model tb tests/cases design.json $(ECO_PATCHES) $(FIXES_INPUTS) -type f ! -path '*__pycache__*' \
 	  | sort | xargs sha256sum > $(ECO_DIR)/source.sha256.new
 	if cmp -s $(ECO_DIR)/source.sha256.new $(ECO_DIR)/source.sha256 && [ -f $(ECO_SRC)/design.json ]; \
 	then rm $(ECO_DIR)/source.sha256.new; \
 	else $(MAKE) --no-print-directory eco-copy && mv $(ECO_DIR)/source.sha256.new $(ECO_DIR)/source.sha256; fi
 
 # The copy's design.json names its own files, so that sign-off reads the
-# patched sources. Cases are generated again by the patched model.
+# patched sources. Cases are generated again by the patched model. The bench
+# runs of the mended port faults (fixes/) go on last, with their cases.
 eco-copy:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
@@ -30,7 +31,10 @@ eco-copy:
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	for patch in $(FIXES_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet --fuzz=0 < $$patch || exit 1; done
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases
+	$(PYTHON) fixes/gen_cases.py --model $(ECO_SRC)/model --output $(ECO_SRC)/tests/cases
 	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  p = sys.argv[2] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; \

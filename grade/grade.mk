@@ -53,7 +53,7 @@ grade-constraints-check:
 # flow configuration and constraints.
 grade-source:
 	mkdir -p $(GRADE_DIR)
-	find rtl model tb tests/cases design.json $(ECO_PATCHES) $(GRADE_PATCHES) -type f \
+	find rtl model tb tests/cases design.json $(ECO_PATCHES) $(GRADE_PATCHES) $(FIXES_INPUTS) -type f \
 	  ! -path '*__pycache__*' | sort | xargs sha256sum > $(GRADE_DIR)/source.sha256.new
 	if cmp -s $(GRADE_DIR)/source.sha256.new $(GRADE_DIR)/source.sha256 && [ -f $(GRADE_SRC)/design.json ]; \
 	then rm $(GRADE_DIR)/source.sha256.new; \

@@ -35,7 +35,7 @@ LP_FINAL   := $(LP_RESULTS)/6_final
 # derivative's flow configuration; the constraints are release 1.1's.
 lp-source:
 	mkdir -p $(LP_DIR)
-	find rtl model tb tests/cases design.json $(ECO_PATCHES) $(LP_PATCHES) -type f \
+	find rtl model tb tests/cases design.json $(ECO_PATCHES) $(LP_PATCHES) $(FIXES_INPUTS) -type f \
 	  ! -path '*__pycache__*' | sort | xargs sha256sum > $(LP_DIR)/source.sha256.new
 	if cmp -s $(LP_DIR)/source.sha256.new $(LP_DIR)/source.sha256 && [ -f $(LP_SRC)/design.json ]; \
 	then rm $(LP_DIR)/source.sha256.new; \

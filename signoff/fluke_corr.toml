@@ -2,7 +2,10 @@
 # fluke_corr.toml  Sign-off configuration of the correlator bank
 #===============================================================================
 include = "signoff/fluke_corr.limits.toml"
-design  = "design.json"
+
+# Release 1.0's sources with the bench runs of the mended port faults
+# (make fixes-source)
+design  = "build/fixes/src/design.json"
 
 [files]
 synth = "build/synth/fluke_corr.v"
@@ -31,15 +34,15 @@ sdc  = ["constraints/capture.sdc"]
 # project's own model stands in for it in every simulation.
 [[macro]]
 name  = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
+model = ["build/fixes/src/rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["build/fixes/src/rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
+model = ["build/fixes/src/rtl/models/fakeram7_64x256.sv"]
 
 #-------------------------------------------------------------------------------
 # Clock-domain crossings
@@ -168,8 +171,9 @@ load_ff = 5
 # not do. This bench counts for coverage and mutants but not at a release.
 [[extra_bench]]
 top       = "fluke_corr_gating_tb"
-files     = ["tb/fluke_corr_tb.sv", "tb/gating/gating_pkg.sv", "tb/gating/gate_probe.sv",
-             "tb/gating/gating_monitor.sv", "tb/gating/fluke_corr_gating_tb.sv"]
+files     = ["build/fixes/src/tb/fluke_corr_tb.sv", "build/fixes/src/tb/gating/gating_pkg.sv",
+             "build/fixes/src/tb/gating/gate_probe.sv", "build/fixes/src/tb/gating/gating_monitor.sv",
+             "build/fixes/src/tb/gating/fluke_corr_gating_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=integ1", "+test=integ256", "+test=weak_return",
              "+test=neighbors", "+test=ties", "+test=bypass", "+test=framing",
@@ -284,6 +288,14 @@ says    = "core_clk register skew"
 needs   = ["build/flow/results/asap7/fluke_corr/base/6_final.def",
            "build/flow/results/asap7/fluke_corr/base/6_final.spef"]
 release = true
+
+# A reverse patch that changes only a comment must survive the fault
+# mutants, so that their check fails.
+[[fault]]
+name    = "fault_mutant_that_changes_nothing"
+patch   = "tests/cases/faults/fault_mutant_no_change.patch"
+command = "make --no-print-directory fault-mutants"
+says    = "FAIL fault mutants"
 
 [[fault]]
 name    = "engine_gate_test_enable_high"
