@@ -116,11 +116,11 @@ S4   Enable is cleared in the        Serious   The current period finishes,  ``i
                                                integration at sequence       from sequence number 0.
                                                number 0 (Interface 6.2).
 S5   One pixel runs two periods      Serious   The leading pixel's period    ``framing``, with one pixel
-     ahead and fills both its                  n+2 is discarded with         sent two periods ahead.
-     halves. Holding ``smp_tready``            ERRORS.pixel_lead when the
-     low then blocks the other                 other pixel has not
-     pixel's beats on the shared               completed its period n.
-     stream, and the bank                      Otherwise the stream waits
+     ahead and fills both its                  n+2 is discarded with         sent two periods ahead, and
+     halves. Holding ``smp_tready``            ERRORS.pixel_lead when the    ``lead_rule`` (run inside
+     low then blocks the other                 other pixel has not           ``framing``) with one pixel
+     pixel's beats on the shared               completed its period n.       one period ahead, at 21
+     stream, and the bank                      Otherwise the stream waits    offsets and in a stream.
      deadlocks.                                until the engine frees a
                                                half (Interface 2.3).
 S6   Two accumulators are equal.     Serious   Ties go to the lowest         ``ties``, with equal peaks

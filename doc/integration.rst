@@ -572,7 +572,8 @@ release 1.0, Section 4).
 
 Pattern generation must take the chains of release 1.1 from its own
 scan-inserted netlist. They are listed in the following table, which ``make
-scan-table`` generates from the routed netlist of the ECO layout.
+scan-table`` generates from the routed netlist of the ECO layout eco-2
+(release 4.1).
 
 .. include:: scan_chains_1_1.rst
 
@@ -703,7 +704,8 @@ The ring and scan paths between banks run at 10 ns, as in Sections 5 and
 
 Pattern generation must take the chains of release 2.0 from its own
 scan-inserted netlist. They are listed in the following table, which ``make
-scan-table`` generates from the routed netlist of layout grade-2.
+scan-table`` generates from the routed netlist of layout grade-3 (release
+4.1).
 
 .. include:: scan_chains_2_0.rst
 
@@ -844,7 +846,8 @@ The ring and scan paths between banks run at 10 ns, as in Sections 5 and
 
 Pattern generation must take the chains of release 3.0 from its own
 scan-inserted netlist. They are listed in the following table, which ``make
-scan-table`` generates from the routed netlist of layout lp-1.
+scan-table`` generates from the routed netlist of layout lp-2 (release
+4.1).
 
 .. include:: scan_chains_3_0.rst
 
@@ -1169,10 +1172,84 @@ own constraints for that mode. The bank's own files are
 
 Pattern generation must take the chains of release 4.0 from its own
 scan-inserted netlist. Chains 0 to 18 hold 338 or 339 registers and chain 19
-holds 82, and chains 6, 12 and 18 are inverted, as in release 3.0. The
-stitch follows the narrow floorplan, so the first and last registers of
-every chain differ from release 3.0's. The chains are listed in the
-following table, which ``make scan-table`` generates from the routed netlist
-of layout n15.
+holds 82, and the chains of 339 registers (3, 6, 9, 12, 15 and 18) are
+inverted, as in release 3.0. The stitch follows the narrow floorplan, so
+the first and last registers of every chain differ from release 3.0's. The
+chains are listed in the following table, which ``make scan-table``
+generates from the routed netlist of layout n18 (release 4.1).
 
 .. include:: scan_chains_4_0.rst
+
+
+15 Release 4.1: Layouts of the Mended RTL
+=========================================
+
+Release 4.1 mends three faults of the RTL (FLUKE-CORR Release Notes,
+Section 8), and every configuration is laid out again from it. Ports,
+pins, pin order, layers and outlines are those of release 4.0, so the
+chip's floorplan and pin tables stay as they are. Every other view is new:
+the chip must take the GDS, LEF, Liberty views, routed netlist, SPEF and
+scan chains of each configuration from ``make views`` on the release 4.1
+commit. The chain tables of Sections 7.3, 9, 10, 12.3 and 14.6 are those of
+the release 4.1 layouts. Figures in Sections 1 to 14 that name an earlier
+layout run describe that layout.
+
+15.1 Timing
+-----------
+
+The slack that sign-off gives at the corner that binds, in ps, is given in
+the following table for each configuration.
+
+==================  ========  ==========  ==========  ==========  ==========  ==========
+Configuration       Layout    Setup SS    Setup SS    Setup SS    Hold FF     Run
+                              func        shift       capture     every mode
+==================  ========  ==========  ==========  ==========  ==========  ==========
+1.0, fluke_corr     flow-6    +33.1        +35.5        +33.1        +12.1        signoff-m1
+1.1, ECO            eco-2     +27.6       +19.0       +29.1       +12.1       signoff-m2
+2.x, 1.1 GHz grade  grade-3   +2.7        +48.1       +2.7        +9.4        signoff-m3
+3.x, low power      lp-2      +26.5       +38.0       +26.5       +11.0       signoff-m4
+4.x, narrow         n18       +19.6        +31.7        +19.6        +12.3        signoff-m5
+==================  ========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup paths at SS are the port paths: ``smp_tid`` to
+``smp_tready`` in releases 1.0 and 2.x and ``rst_n`` to ``det_tvalid`` in
+release 1.1, both placed at their pins. The low-power bank's is a lane
+register path. The narrow bank's is an engine multiplier stage.
+
+15.2 Clocks
+-----------
+
+The clock figures of each layout are given in the following table. The
+register skew, the insertion to the last register or SRAM clock pin and
+the clock-path slew come from the block's own clock check at SS, and the
+mean arrival of ``clk`` is the one that sign-off reports.
+
+==================  ==========  ==============  ==============  ================
+Configuration       Skew (ps)   Insertion (ps)  Clock-path      Mean arrival
+                                                slew (ps)       SS / FF (ps)
+==================  ==========  ==============  ==============  ================
+1.0, fluke_corr     30.3        316.3           69.0            270.9 / 144.6
+1.1, ECO            34.3        316.8           73.5            271.8 / 145.0
+2.x, 1.1 GHz grade  38.2        316.4           74.3            269.1 / 145.9
+3.x, low power      32.3        346.0           59.8            267.4 / 142.6
+4.x, narrow         27.4        342.9           63.5            267.3 / 141.9
+==================  ==========  ==============  ==============  ================
+
+15.3 Power
+----------
+
+The power of each configuration on its workload at the typical corner and
+the static IR drop of VDD, from sign-off, are given in the following table.
+The low-power and narrow banks are measured over the steady window, the
+others over the whole sustained workload, and every figure rests on the
+SRAMs' typical-only views.
+
+==================  ==========  ==========
+Configuration       Power (mW)  IR drop
+==================  ==========  ==========
+1.0, fluke_corr     63.59        1.24%
+1.1, ECO            63.75       1.24%
+2.x, 1.1 GHz grade  66.85       1.33%
+3.x, low power      60.89       1.07%
+4.x, narrow         60.45        0.94%
+==================  ==========  ==========

@@ -287,7 +287,7 @@ shorter (FLUKE-CORR Correlator Bank Specification, Section 16). Its
 netlist, bench, clocks and power window are release 3.0's. This outline
 replaces the requirements' rectangle of 1.6 to 1 at 53% utilization for
 this configuration alone, at the chip's request; releases 1.0 to 3.1 keep
-it and are rebuilt byte for byte. The release commit and the runs of its
+it. The release commit and the runs of its
 figures are named in the README.
 
 Its items are given in the following table.
@@ -318,3 +318,40 @@ east pins move with the east edge at the same heights, and the north and
 south pins keep their edges and release 1.0's order at new positions, so
 the chip must take the new LEF and pin table. Neighbouring banks still do
 not abut.
+
+
+8 Release 4.1: Three Faults Mended
+==================================
+
+Release 4.1 mends three faults of the RTL that every configuration shares,
+and every configuration is laid out again from the mended RTL. Ports, pins,
+outlines, registers and protocols are unchanged, so each abstract is a
+drop-in for the same configuration of release 4.0, while its netlist,
+timing views, parasitics and scan chains are new. The faults are given in
+the following table.
+
+====  =====================================  ==================================
+Item  Fault in releases 1.0 to 4.0           Release 4.1
+====  =====================================  ==================================
+1     A pixel one period ahead of the other  The period is stored after a
+      could have its period n+2 accepted     stall, and only a pixel whose
+      and discarded with ERRORS.pixel_lead,  partner period n is incomplete
+      in the cycles between the release of   loses its period n+2
+      the other pixel's half and that of     (FLUKE-CORR Interface
+      its own, so later detections paired    Specification, Section 2.3).
+      the wrong periods.
+2     With CTRL.enable raised again during   No period starts in the cycle of
+      a stop, a period could start in the    the discard, and the first
+      cycle of the discard on the halves     integration after it is made
+      being cleared, mixing stored and new   from the first period stored
+      samples.                               after it (Section 6.2).
+3     A read failed at its last request      Status 10 comes with zero data
+      byte (core in reset, or answered at    in every failed read (Section
+      once after rst_n rises) returned the   5.3).
+      request's data bytes.
+====  =====================================  ==================================
+
+Each fault has a run of the top-level testbench that fails without its
+mend (``make fault-mutants``). The release commit, the layouts and the runs
+of its figures are named in the README, and the figures that the chip uses
+are in the FLUKE-CORR Integration Notes, Section 15.

@@ -102,6 +102,29 @@ ci-n2        8d2544c   CI, PASS         n/a       n/a       n/a        n/a      
 release-lp4  8d2544c   release, FAIL    +19.3     0         +11.2      9         0 (drc)    42,268  6,055
 signoff-17   8d2544c   make signoff     +9.3      0         +12.0      4         0 (drc)    42,081  6,038
 ci-n3        271a4bc   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
+flow-6a      d4e1be7   GDS (flow)       -1.8      n/a       +9.9       4         0          n/a     n/a
+t-6a         d4e1be7   slack, PASS      +24.4     0         +12.5      4         n/a        n/a     n/a
+eco-2a       638491c*  ECO layout       -2.5      n/a       +9.9       n/a       0          n/a     n/a
+flow-6b      638491c*  GDS (flow)       -15.5     n/a       +10.6      n/a       0          n/a     n/a
+t-6b         638491c*  slack, PASS      +1.0      0         +12.0      n/a       n/a        n/a     n/a
+eco-2b       638491c*  ECO layout       -18.6     n/a       +10.6      n/a       0          n/a     n/a
+t-eco2b      638491c*  slack, FAIL      -8.2      -8        +12.5      n/a       n/a        n/a     n/a
+flow-6       6e1918f   GDS (flow)       -14.3     n/a       +12.1      29        0          40,506  n/a
+eco-2        6e1918f   ECO layout       -14.5     n/a       +12.1      n/a       0          40,989  n/a
+grade-3      6e1918f   GDS (flow)       -48.6     n/a       -3.0       16        0          41,308  n/a
+lp-2         6e1918f   GDS (flow)       -5.3      n/a       +11.0      19        0          42,494  n/a
+n18          6e1918f   GDS (flow)       -8.2      n/a       +12.4      2         0          42,252  n/a
+t-6          6e1918f   slack, PASS      +33.1     0         +12.1      29        n/a        40,506  n/a
+t-eco2       6e1918f   slack, PASS      +19.0     0         +12.1      n/a       n/a        40,989  n/a
+checks-m1    230de85   own checks       n/a       n/a       n/a        n/a       n/a        n/a     n/a
+fm-1         230de85   fault mutants    n/a       n/a       n/a        n/a       n/a        n/a     n/a
+signoff-m2   230de85   sign-off, PASS   +19.0     0         +12.1      n/a       0 (drc)    40,989  5,973
+signoff-m3   230de85   sign-off, PASS   +2.7      0         +9.4       16        0 (drc)    41,308  6,039
+signoff-m4   230de85   sign-off, PASS   +26.5     0         +11.0      19        0 (drc)    42,494  6,111
+signoff-m5   230de85   sign-off, PASS   +19.6     0         +12.3      2         0 (drc)    42,252  6,071
+faults-m1    af44553   faults, PASS     n/a       n/a       n/a        n/a       n/a        n/a     n/a
+signoff-m1   af44553   sign-off, PASS   +33.1     0         +12.1      29        0 (drc)    40,506  5,911
+ci-m1        af44553   @CI_ROW
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -144,15 +167,16 @@ faults check, on the header of a new planted fault, which cc1c6a0 fixed.
 The slack of signoff-10 and signoff-11 is that of their ECO sign-off;
 their release 1.0 sign-off repeated signoff-8.
 
-The layout picture ``layout.png`` is of flow-5, and ``placement.png``,
-``congestion.png`` and ``congestion_first.png`` show its placement and
-global-route overflow (``congestion_flow4.png`` that of flow-4). Flow slack
+Up to release 4.0, the layout picture ``layout.png`` was of flow-5, and
+``placement.png``, ``congestion.png`` and ``congestion_first.png`` showed its
+placement and global-route overflow (``congestion_flow4.png`` that of
+flow-4). Flow slack
 of flow-5 is the final report's, on OpenROAD's extraction (``make timing``);
 its worst setup and hold are port paths that the flow's timer reads
 pessimistically (``runs/signoff_6.rst``, Section 3).
 
-``layout_eco.png`` (``make eco-picture``) is the placement of eco-1 with
-its 489 added cells in magenta.
+``layout_eco.png`` (``make eco-picture``) was the placement of eco-1 with
+its 489 added cells in magenta up to release 4.0.
 
 Rows syn-g to signoff-g2 are release 2.0, the 1.1 GHz grade, in the
 sign-off configuration ``fluke_corr_1100`` at 0.909 ns (``grade_1100.rst``).
@@ -174,7 +198,7 @@ for byte to grade-2's, the pin table check, the directed mutants (21 of
 21) and every own check on the three layouts passing; make exited 0. Its
 row gives the grade's figures.
 ``layout_grade.png`` and ``congestion_grade.png`` (``make grade-pictures``)
-show grade-2.
+showed grade-2 up to release 4.0.
 
 Rows signoff-g3 to signoff-13 are release 2.1, the grade signed off on the
 unchanged layout grade-2 with its bench patch (``grade_bench_2_1.rst``).
@@ -227,7 +251,7 @@ with their DEFs equal byte for byte to flow-5's, eco-1's and grade-2's,
 the low-power bank SIGNOFF PASS with 31 checks and its DEF equal byte for
 byte to lp-1's, and every own check and directed mutant set passing; make
 exited 0. Its row gives the bank's figures. ``layout_lp.png`` and ``congestion_lp.png`` (``make
-lp-pictures``) show lp-1.
+lp-pictures``) showed lp-1 up to release 4.0.
 
 Rows cap-1 to ci-c2 are release 3.1, at-speed capture (``capture_3_1.rst``).
 cap-1 and cap-g1 ran ``--only timing,crossings`` on flow-5 and grade-2 with
@@ -271,7 +295,8 @@ run on a clean clone of the same commit, which stopped unfinished when its
 machine was shut down and has no row. release-n2
 repeats the release bars on commit 602434f with the 'tool:' row in place:
 the mutant draw fails alone and is marked open on that row. ``layout_narrow.png``
-and ``congestion_narrow.png`` (``make narrow-pictures``) show n15.
+and ``congestion_narrow.png`` (``make narrow-pictures``) showed n15 up to
+release 4.0.
 
 Rows ref-1 to ci-n3 start from empty build folders, after the build
 folder of the earlier runs was lost with its machine (``narrow_4_0.rst``,
@@ -293,3 +318,33 @@ narrow DEF equal to n17's, and make exited 0. Its row gives the narrow
 bank's figures. ci-n3 is CI on a clean clone of commit 271a4bc
 (documents only after 8d2544c) with the machine otherwise idle, which
 passed in 26 minutes 6 s.
+
+Rows flow-6a to ci-m1 are release 4.1, the layouts of the mended RTL
+(``mend_4_1.rst``), from empty build folders on a new machine. Flow rows
+give the flow's final report, whose worst setup and hold are the port
+paths that its timer reads pessimistically (``smp_tready`` in flow-6, the
+grade and the banks); the t- rows are sign-off's slack check alone (``--only
+slack``) on the layout before them. flow-6a is release 1.0 from the mended
+RTL with its pins placed by the flow, and eco-2a release 1.1's change on
+it, with the strip widening of ``eco/eco.tcl`` uncommitted (committed
+unchanged in 638491c); t-6a passed, and the same check on eco-2a was
+stopped after it passed, with no figure. flow-6b puts release 1.0's pins
+back from flow-5's table, uncommitted (marked \*, committed in 6e1918f
+with the port path placement), and eco-2b is the change on it; t-eco2b
+failed on ``rst_n`` to ``det_tvalid``. flow-6 and eco-2 are the release
+layouts. grade-3, lp-2 and n18 were first made on commit d4e1be7 and made
+again on 6e1918f after comments of their flow scripts changed; their flow
+figures and all six pictures were the same both times. checks-m1 is every
+own check of the five layouts (``make own-checks`` on release 1.0 and on
+the change, ``grade-checks``, ``grade-edges-1ns``, ``grade-pins-check``,
+``lp-checks``, ``narrow-checks``) with the directed mutants of releases 1.1
+and 3.0, and fm-1 ``make fault-mutants``, all passing. signoff-m1 to
+signoff-m5 are ``signoff run signoff/NAME.toml --record`` on the release
+layouts; signoff-m1 was run again on commit af44553 after its first run
+(at 230de85) failed only the faults check on the planted fault of the
+fault mutants (faults-m1 is that check alone on the fix). ci-m1 is CI on a
+clean clone of commit af44553 with an empty HOME, beside the sign-off
+runs. ``layout.png``, ``placement.png``, ``congestion.png``,
+``congestion_first.png`` and ``layout_eco.png`` (its 527 added cells in
+magenta) show flow-6 and eco-2, and the grade's, the low-power bank's and
+the narrow bank's pictures show grade-3, lp-2 and n18.
