@@ -10,7 +10,7 @@ FIXES_DIR     := build/fixes
 FIXES_SRC     := $(FIXES_DIR)/src
 FIXES_PATCHES := fixes/tb.patch
 FIXES_INPUTS  := $(FIXES_PATCHES) fixes/gen_cases.py
-FIXES_CASES   := lead_rule lead_stream stop_restart
+FIXES_CASES   := lead_rule lead_stream stop_restart pixel0_ahead pixel1_ahead
 
 .PHONY: fixes-source fixes-cases fixes-cases-check fault-mutants
 
@@ -40,9 +40,10 @@ fixes-cases-check:
 #-------------------------------------------------------------------------------
 # Faults put back
 #-------------------------------------------------------------------------------
-# Each reverse patch of the mend is applied alone to a copy of the RTL of
-# releases 1.0 and 1.1, and its run must fail with its message. Every run
-# must pass on the mended RTL.
+# Each reverse patch of the mend, and the lead-rule survivor of sign-off's
+# mutant draw, is applied alone to a copy of the RTL of releases 1.0 and
+# 1.1, and its run must fail with its message. Every run must pass on the
+# mended RTL.
 FAULT_MUTANTS      ?= tests/cases/fault_mutants/mutants.toml
 FAULT_MUTANTS_JOBS ?= 3
 

@@ -84,6 +84,22 @@ def lead_rule_case(chips, code):
     return case, flags
 
 
+def ahead_case(chips, code, leader):
+    # the leader sends A, B and C, of which C is discarded, then the other pixel sends A and B
+    other = 1 - leader
+    peaks = {leader: [(47, 2), (190, 5), (99, 7)], other: [(160, 6), (8, 1)]}
+    periods = {(pixel, index): whole_period(chips, pixel, lag, doppler,
+                                            261 + 5 * pixel + 10 * leader + index)
+               for pixel in range(2) for index, (lag, doppler) in enumerate(peaks[pixel])}
+    order = [(leader, 0), (leader, 1), (leader, 2), (other, 0), (other, 1)]
+    beats = [beat for key in order for beat in periods[key]]
+    planned = [(pixel, *peaks[pixel][index]) for index in range(2) for pixel in range(2)]
+    case = base.Case(f"pixel{leader}_ahead", code, beats, 1, flags=model.FLAG_PIXEL_LEAD,
+                     peaks=planned)
+    _, flags = base.run_model(case)
+    return case, flags
+
+
 def lead_stream_case(chips, code):
     count = len(STREAM_LEADS)
     peaks = {0: [(10 + 20 * n, n % 8) for n in range(count)],
@@ -122,6 +138,8 @@ def stop_restart_case(chips, code):
 CASE_BUILDERS = {
     "lead_rule":    lead_rule_case,
     "lead_stream":  lead_stream_case,
+    "pixel0_ahead": lambda chips, code: ahead_case(chips, code, 0),
+    "pixel1_ahead": lambda chips, code: ahead_case(chips, code, 1),
     "stop_restart": stop_restart_case,
 }
 
@@ -132,8 +150,8 @@ CASE_BUILDERS = {
 
 def check(case, flags):
     problems = []
-    if flags:
-        problems.append(f"error flags {flags:#x}, expected none")
+    if flags != case.flags:
+        problems.append(f"error flags {flags:#x}, expected {case.flags:#x}")
     found = [model.detection_fields(word) for word in case.detections]
     if len(found) != len(case.peaks):
         problems.append(f"{len(found)} detections, expected {len(case.peaks)}")

@@ -295,7 +295,7 @@ release = true
 name    = "fault_mutant_that_changes_nothing"
 patch   = "tests/cases/faults/fault_mutant_no_change.patch"
 command = "make --no-print-directory fault-mutants"
-says    = "FAIL fault mutants: 3 of 4 caught"
+says    = "FAIL fault mutants: 4 of 5 caught"
 
 [[fault]]
 name    = "engine_gate_test_enable_high"
