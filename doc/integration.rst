@@ -1200,16 +1200,16 @@ layout run describe that layout.
 The slack that sign-off gives at the corner that binds, in ps, is given in
 the following table for each configuration.
 
-==================  ========  ==========  ==========  ==========  ==========  ==========
+==================  ========  ==========  ==========  ==========  ==========  ===========
 Configuration       Layout    Setup SS    Setup SS    Setup SS    Hold FF     Run
                               func        shift       capture     every mode
-==================  ========  ==========  ==========  ==========  ==========  ==========
-1.0, fluke_corr     flow-6    +33.1        +35.5        +33.1        +12.1        signoff-m1
-1.1, ECO            eco-2     +27.6       +19.0       +29.1       +12.1       signoff-m2
-2.x, 1.1 GHz grade  grade-3   +2.7        +48.1       +2.7        +9.4        signoff-m3
-3.x, low power      lp-2      +26.5       +38.0       +26.5       +11.0       signoff-m4
-4.x, narrow         n18       +19.6        +31.7        +19.6        +12.3        signoff-m5
-==================  ========  ==========  ==========  ==========  ==========  ==========
+==================  ========  ==========  ==========  ==========  ==========  ===========
+1.0, fluke_corr     flow-6    +33.1       +35.5       +33.1       +12.1       signoff-m6
+1.1, ECO            eco-2     +27.6       +19.0       +29.1       +12.1       signoff-m7
+2.x, 1.1 GHz grade  grade-3   +2.7        +48.1       +2.7        +9.4        signoff-m8
+3.x, low power      lp-2      +26.5       +38.0       +26.5       +11.0       signoff-m9
+4.x, narrow         n18       +19.6       +31.7       +19.6       +12.3       signoff-m10
+==================  ========  ==========  ==========  ==========  ==========  ===========
 
 The worst setup paths at SS are the port paths: ``smp_tid`` to
 ``smp_tready`` in releases 1.0 and 2.x and ``rst_n`` to ``det_tvalid`` in
@@ -1247,9 +1247,9 @@ SRAMs' typical-only views.
 ==================  ==========  ==========
 Configuration       Power (mW)  IR drop
 ==================  ==========  ==========
-1.0, fluke_corr     63.59        1.24%
+1.0, fluke_corr     63.59       1.24%
 1.1, ECO            63.75       1.24%
 2.x, 1.1 GHz grade  66.85       1.33%
 3.x, low power      60.89       1.07%
-4.x, narrow         60.45        0.94%
+4.x, narrow         60.45       0.94%
 ==================  ==========  ==========

@@ -154,20 +154,26 @@ release.
 3 Sign-off
 ==========
 
-Each configuration was signed off on its release layout with ``signoff
-run signoff/NAME.toml --record`` (6 or 3 jobs, four or five runs side by
-side), which wrote the new figures into ``runs/signoff.csv``. The verdicts
-are given in the following table.
+Each configuration was first signed off on its release layout with
+``signoff run signoff/NAME.toml --record`` (3 or 2 jobs, four or five runs
+side by side), which wrote the new figures into ``runs/signoff.csv``.
+After the bench gained the trials of Section 4, every configuration was
+signed off again on commit 5e0e596 without ``--record``, and its record
+check passed against those figures. The verdicts are given in the
+following table.
 
-==================  ==========  =======  ============================================
-Configuration       Run         Checks   Verdict
-==================  ==========  =======  ============================================
-fluke_corr          signoff-m1  29       SIGNOFF PASS
-fluke_corr_eco      signoff-m2  30       SIGNOFF PASS
-fluke_corr_1100     signoff-m3  30       SIGNOFF PASS
-fluke_corr_lp       signoff-m4  30       SIGNOFF PASS
-fluke_corr_narrow   signoff-m5  30       SIGNOFF PASS
-==================  ==========  =======  ============================================
+==================  ===========  =============  ============  ============
+Configuration       First run    Verdict        Final run     Verdict
+==================  ===========  =============  ============  ============
+fluke_corr          signoff-m1   PASS, 29       signoff-m6    PASS, 30
+fluke_corr_eco      signoff-m2   PASS, 30       signoff-m7    PASS, 31
+fluke_corr_1100     signoff-m3   PASS, 30       signoff-m8    PASS, 31
+fluke_corr_lp       signoff-m4   PASS, 30       signoff-m9    PASS, 31
+fluke_corr_narrow   signoff-m5   PASS, 30       signoff-m10   PASS, 31
+==================  ===========  =============  ============  ============
+
+The counts are the checks passed. The record check is not applicable to a
+run that records, so the final runs pass one check more.
 
 The first run of release 1.0 (at commit 230de85) passed 28 checks and
 failed the faults check on the planted fault of the fault mutants:
@@ -184,11 +190,13 @@ check alone then passed 6 of 6 (faults-m1), and signoff-m1 is the whole run
 again on commit af44553.
 
 The new runs of the bench ran in every configuration's sign-off inside
-their host runs (framing, integ256 and both resets runs). The mutant draw
-caught 90% of all and 85% of the control mutants in every configuration
-with the clock gating bench counted, and coverage stayed at 99.8% of lines
-and 99.5% of branches. The own checks (checks-m1) passed on all five
-layouts, with the figures of the following table.
+their host runs (framing, integ256 and both resets runs). In the final
+runs the mutant draw caught 93% of all and 85% of the control mutants in
+every configuration with the clock gating bench counted (90% and 85% in
+the first runs, Section 4), and coverage stayed at 99.8% of lines and
+99.5% of branches. The own checks (checks-m1) passed on all five layouts,
+with the figures of the following table, and the clock gating check
+passed again on all five with the final bench (checks-m2).
 
 ==================  ===========  =============  ==============  ============
 Layout              Skew SS      Insertion SS   Clock-path      Scan shift
@@ -223,10 +231,52 @@ n18           f0a7bee602c4a45671c8c3cfc5dc55bfacddb68f6b15babb440351ce3e2bda9f
 ============  ================================================================
 
 CI passed on a clean clone of commit af44553 with an empty HOME in 27
-minutes 46 s, beside the sign-off runs (ci-m1).
+minutes 46 s, beside the sign-off runs (ci-m1), and on a clean clone of
+commit 5e0e596 in 39 minutes 40 s, beside the five final sign-off runs
+(ci-m2).
 
 
-4 Not run or open
+4 Survivor of the mutant draw
+=============================
+
+The mutant draw of signoff-m1 to signoff-m5 caught 27 of the 30 mutants
+over all modules and 17 of the 20 in control logic in every configuration
+(90% and 85%). Five survivors are the ones that ``tb/README.rst``, Section
+6, gives with their reasons. The sixth was new:
+
+::
+
+   survivor 10 (all): fc_capture.sv:169: u_capture.ahead_q[2] inverted
+   (Yosys's $dff, pin Q, bit 2 of 3)
+
+With bit 2 of the lead counter inverted at its reads, the count that the
+room logic sees is right in every other cycle and off by four in the
+others. Off by four it reads -2 as 2 and 2 as -2, which only matters while
+a pixel has stored two more periods than the other: the first beat of the
+period that the lead rule discards is then refused in every other cycle
+and taken one cycle late. Detections and ERRORS are the same, so no run
+saw it, but the Interface Specification, Section 2.1, allows no such wait.
+
+The lead run gained 20 trials (``pixel0_ahead`` and ``pixel1_ahead``,
+commit 9c28a37) in which one pixel sends two periods while the other sends
+nothing, and its third period follows after 0 to 7, 33 or 200 idle
+cycles, so that its first offer falls on eight consecutive edges. Every
+beat of the discarded period must be taken at its first offer, ERRORS must
+read 0x8, and the other pixel's periods must pair with the stored ones
+against the model. On the mutant the run fails with
+
+::
+
+   lead_rule: pixel 0 two periods ahead, gap 0: first beat of the
+   discarded period taken at edge 2 of its offer
+
+at the even gaps and at 200, for either leading pixel. The mutant is the
+fourth entry of ``make fault-mutants`` (run fm-2, 4 of 4 caught on releases
+1.0 and 1.1), and the framing run, which holds the lead run, grew from
+585,973 to 850,633 cycles. In the final sign-off runs the mutant is
+caught, and the draw catches 28 of 30 over all modules.
+
+5 Not run or open
 =================
 
 - The grade's setup at SS is +2.7 ps, on the 79 ps port path from
@@ -235,7 +285,8 @@ minutes 46 s, beside the sign-off runs (ci-m1).
   (flow-5: 5), all at or beside SRAM pin edges; detailed routing is clean.
 - No configuration was run at ``--release`` on the new layouts, so the
   'tool:' rows of the low-power and narrow banks' mutant draw were not tried
-  again.
+  again. Release runs of the ECO, the grade and the low-power bank on
+  commit af44553 were stopped unfinished when the bench changed.
 - ``make signoff`` as one command on a clean checkout was not run; its
   parts ran in the working build from committed files, and the layouts
   were rebuilt on a clean clone (rebuild-m1).
@@ -249,6 +300,12 @@ minutes 46 s, beside the sign-off runs (ci-m1).
 - The new runs do not write THRESHOLD and rely on its reset value in
   release 1.1 and its derivatives, since release 1.0 answers address 0x06
   with status 01.
+- The two-ahead trials start from an idle bank after a stop, never right
+  after a core reset, and the lagging pixel is silent while the other gets
+  ahead; a lagging pixel in mid-period, or a discard while the engine is
+  busy, is not tried. The fault mutant's expected message names the second
+  edge of the offer, so a refusal of two cycles would be reported as an
+  error of the check and not as caught.
 - STATUS.idle reads 1 for one cycle in the cycle after the edge that
   follows a fall of CTRL.enable with no period running, before the stop's
   discard. No register access can sample it there, since the next access

@@ -124,7 +124,15 @@ signoff-m4   230de85   sign-off, PASS   +26.5     0         +11.0      19       
 signoff-m5   230de85   sign-off, PASS   +19.6     0         +12.3      2         0 (drc)    42,252  6,071
 faults-m1    af44553   faults, PASS     n/a       n/a       n/a        n/a       n/a        n/a     n/a
 signoff-m1   af44553   sign-off, PASS   +33.1     0         +12.1      29        0 (drc)    40,506  5,911
-ci-m1        af44553   @CI_ROW
+ci-m1        af44553   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
+fm-2         9c28a37   fault mutants    n/a       n/a       n/a        n/a       n/a        n/a     n/a
+signoff-m6   5e0e596   sign-off, PASS   +33.1     0         +12.1      29        0 (drc)    40,506  5,911
+signoff-m7   5e0e596   sign-off, PASS   +19.0     0         +12.1      n/a       0 (drc)    40,989  5,973
+signoff-m8   5e0e596   sign-off, PASS   +2.7      0         +9.4       16        0 (drc)    41,308  6,039
+signoff-m9   5e0e596   sign-off, PASS   +26.5     0         +11.0      19        0 (drc)    42,494  6,111
+signoff-m10  5e0e596   sign-off, PASS   +19.6     0         +12.3      2         0 (drc)    42,252  6,071
+checks-m2    5e0e596   gating check     n/a       n/a       n/a        n/a       n/a        n/a     n/a
+ci-m2        5e0e596   CI, PASS         n/a       n/a       n/a        n/a       n/a        n/a     n/a
 ===========  ========  ===============  ========  ========  =========  ========  =========  ======  ==========
 
 The synthesis slack of syn-2 is read with ideal clocks and no wires, and
@@ -319,7 +327,7 @@ bank's figures. ci-n3 is CI on a clean clone of commit 271a4bc
 (documents only after 8d2544c) with the machine otherwise idle, which
 passed in 26 minutes 6 s.
 
-Rows flow-6a to ci-m1 are release 4.1, the layouts of the mended RTL
+Rows flow-6a to ci-m2 are release 4.1, the layouts of the mended RTL
 (``mend_4_1.rst``), from empty build folders on a new machine. Flow rows
 give the flow's final report, whose worst setup and hold are the port
 paths that its timer reads pessimistically (``smp_tready`` in flow-6, the
@@ -344,7 +352,12 @@ layouts; signoff-m1 was run again on commit af44553 after its first run
 (at 230de85) failed only the faults check on the planted fault of the
 fault mutants (faults-m1 is that check alone on the fix). ci-m1 is CI on a
 clean clone of commit af44553 with an empty HOME, beside the sign-off
-runs. ``layout.png``, ``placement.png``, ``congestion.png``,
+runs. fm-2 is ``make fault-mutants`` with the lead counter's mutant (4 of 4
+on releases 1.0 and 1.1), on commit 9c28a37, which adds the two-ahead
+trials against that survivor of signoff-m1 to signoff-m5. signoff-m6 to
+signoff-m10 are the whole sign-off runs again on commit 5e0e596, without
+``--record``, checks-m2 the clock gating check of all five layouts with
+that bench, and ci-m2 CI on a clean clone of it, beside those runs. ``layout.png``, ``placement.png``, ``congestion.png``,
 ``congestion_first.png`` and ``layout_eco.png`` (its 527 added cells in
 magenta) show flow-6 and eco-2, and the grade's, the low-power bank's and
 the narrow bank's pictures show grade-3, lp-2 and n18.
